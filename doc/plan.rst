@@ -1,0 +1,372 @@
+Muphrid-HCE specification
+=========================
+
+Muphrid-HCE is the header compression engine of one scale-up link port. The
+compressor (TX) takes 128-bit transaction headers from the transaction layer,
+each tagged with an 11-bit stream ID, looks up the stream's context and sends
+either a one-lane short header (sequence and line-address deltas) or a
+three-lane full header. Lanes are packed into 256-bit flits for the link layer,
+under credit. The decompressor (RX) unpacks received flits, rebuilds full
+headers from its own contexts, writes the new base back and hands the headers
+back to the transaction layer once the link layer has confirmed the flit's CRC.
+Because RX updates its contexts before the CRC verdict, an undo log keeps the
+prior context of every update until its flit is verified and restores them,
+newest first, when a verdict is bad.
+
+A 576-bit host DMA bus crosses the block north to south through two register
+stages of its own. Registers and counters sit behind a 32-bit AHB-Lite
+subordinate in the north.
+
+The block is one flat level, ``hce``, in ASAP7 at 1.0625 GHz.
+
+Formats
+-------
+
+Transaction header
+~~~~~~~~~~~~~~~~~~
+
+========== ====== =====================================================
+bits       width  field
+========== ====== =====================================================
+[127:96]   32     command
+[95:80]    16     sequence
+[79:36]    44     line address
+[35:0]     36     extension; its default value is 0
+========== ====== =====================================================
+
+The stream ID travels beside the header (``txh_stream``, ``rxh_stream``).
+
+Context word
+~~~~~~~~~~~~
+
+========== ====== ======================
+bits       width  field
+========== ====== ======================
+[63]       1      valid
+[62:60]    3      epoch
+[59:44]    16     base sequence
+[43:0]     44     base line address
+========== ====== ======================
+
+``CONTEXT_BANKS`` (7 to 12, default 8) sets the context count, 128 per bank
+in each direction. A stream below ``128 * CONTEXT_BANKS`` has a context in bank
+``stream / 128`` at entry ``stream % 128``. A higher stream has no context.
+
+Lanes and flits
+~~~~~~~~~~~~~~~
+
+A flit is four 64-bit lanes, lane *i* in bits ``[64*i+63:64*i]``. Lanes are
+filled from lane 0 upward and unused lanes are all zero.
+
+Short header, one lane:
+
+========== ====== =========================================================
+bits       width  field
+========== ====== =========================================================
+[63:62]    2      kind, ``01``
+[61:51]    11     stream
+[50:48]    3      epoch of the context that the deltas apply to
+[47:44]    4      sequence delta minus 1 (delta 1 to 16)
+[43:32]    12     line delta, two's complement (-2048 to 2047)
+[31:0]     32     command
+========== ====== =========================================================
+
+Full header, three consecutive lanes in one flit (starting at lane 0 or 1):
+
+============ ====================================================================
+lane         content
+============ ====================================================================
+first        descriptor: kind ``10`` in [63:62], stream in [61:51], new epoch in [50:48], zeros below
+second       header bits [63:0]
+third        header bits [127:64]
+============ ====================================================================
+
+Kind ``00`` is an empty lane. RX ends a flit's headers at the first lane of
+kind ``00`` or ``11``, and at a descriptor that starts in lane 2 or 3. Every
+flit that TX sends holds at least one header.
+
+Compression rules (TX)
+----------------------
+
+For a header with sequence *s*, line address *a* and extension *x* on a stream
+with context *c*:
+
+* sequence delta ``ds = (s - c.base_sequence) mod 2^16``;
+* line delta ``da = (a - c.base_line)`` as a 44-bit two's-complement number.
+
+The header is sent short when all of these hold, and full otherwise:
+
+* the stream has a context and ``c.valid`` is 1;
+* the stream's refresh bit is 0 when the header reaches the decision stage;
+* ``1 <= ds <= 16`` and ``-2048 <= da <= 2047``;
+* ``x`` is 0.
+
+A short header carries ``c.epoch`` and leaves the context as
+``{valid 1, epoch c.epoch, base s, base a}``. A full header on a stream with a
+context carries the new epoch ``(c.epoch + 1) mod 8`` and writes
+``{valid 1, new epoch, s, a}``. A full header on a stream without a context
+carries epoch 0 and writes nothing.
+
+Rebuild rules (RX)
+------------------
+
+* A full header is handed on unchanged. On a stream with a context it writes
+  ``{valid 1, descriptor epoch, sequence, line address}``.
+* A short header on a stream with a context *c* whose valid bit is 1 and whose
+  epoch equals the lane's epoch is rebuilt as command from the lane, sequence
+  ``(c.base_sequence + delta) mod 2^16``, line address
+  ``(c.base_line + sign-extended line delta) mod 2^44`` and extension 0. The
+  context's base takes the rebuilt sequence and line address.
+* Any other short header (no context, valid 0, or another epoch) is dropped
+  and counted in ``rx_dropped``. It changes no context.
+
+Because TX and RX apply the same rules to the same sequence of headers, their
+contexts agree after every header that RX accepts.
+
+Normal operation
+----------------
+
+TX pipeline
+~~~~~~~~~~~
+
+Each stage is one register stage at clk_core. The TX pipeline after the skid
+buffer never stalls.
+
+============= =======================================================================
+stage         work
+============= =======================================================================
+skid          two-entry skid buffer on ``txh_``; the accept edge loads it
+address       bank and entry of the stream drive the macro's read port
+read          read data arrives; the newest in-flight update of the same stream
+              replaces it (forwarding); deltas, refresh bit and decision; the
+              refresh bit is read and cleared here
+decision      new context drives the macro's write port; lane encode
+output        the closed flit is loaded into the ``txf_`` output register
+============= =======================================================================
+
+A lone header is presented on ``txf_`` four cycles after the edge that accepts
+it. The packer closes a flit when it holds four lanes, when the next header
+does not fit in the lanes left, or when no header follows in the next cycle.
+The first of four back-to-back short headers therefore waits three more
+cycles, seven in all. The limit is 8 cycles, without back-pressure.
+
+Forwarding covers the two headers ahead of the one being read: the one in the
+decision stage (its write is not issued yet) and the one whose write takes the
+same edge as this read (the macro then returns the old word).
+
+Credits and the TX flit queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+TX presents a flit only while it holds a credit, and spends one per flit. The
+link layer returns credits by pulsing ``txf_credit``, one credit per cycle in
+which it is 1. The counter holds up to 255. A closed flit that cannot be
+presented at once, or that finds older flits waiting, joins an eight-entry
+flit queue, whose head is presented as soon as a credit is held. While the
+queue is empty and credits are held, the queue is bypassed.
+
+``txh_ready`` is a register output. It is 1 only while the queue has a free
+entry for every header that is accepted or in flight and not yet in a closed
+flit, so no header is lost to a full queue. While credits are held the queue
+stays empty and ``txh_ready`` stays 1, so TX takes one header per cycle.
+
+RX pipeline
+~~~~~~~~~~~
+
+============== ========================================================================
+stage          work
+============== ========================================================================
+input          ``rxf_`` port registers (flit, verdict)
+flit buffer    eight flit slots; a flit is written in the cycle after it is presented
+unpack         one header a cycle from the head flit; its buffer slot is freed as its
+               last header leaves
+address        bank and entry drive the macro's read port; stream matches against the
+               two headers ahead are computed here
+loop           read data, or the newest in-flight update of the same stream; epoch
+               check; sequence and line add; the new context is registered and feeds
+               the next header in the next cycle
+write-back     new context to the macro; undo entry pushed; rebuilt header pushed into
+               the release buffer
+release        ``rxh_`` output register, from the release buffer head once its flit is
+               verified
+============== ========================================================================
+
+Back-to-back headers on one stream keep full rate: the loop stage takes the
+previous header's new context from its own register. A read and a write of one
+entry in the same cycle return the old word, and forwarding supplies the new
+one.
+
+Flit tags and verdicts
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each arriving flit gets a 5-bit tag from an arrival counter, and each header
+carries its flit's tag down the pipeline and into the undo log and the release
+buffer. Verdicts carry no tag. Each verdict judges the oldest flit that was
+presented in an earlier cycle and has no verdict yet. A verdict with no such
+flit is a link-layer error: it is ignored and counted in ``rx_verdict_errors``.
+
+A good verdict marks every undo and release entry of its flit as verified, and
+so does a header that reaches write-back after its flit's good verdict. The
+oldest undo entry retires once verified, one a cycle. The release buffer head
+is sent on ``rxh_`` once verified.
+
+A bad verdict cancels the judged flit and every later flit presented up to and
+including the verdict's cycle. Cancelled flits get no further verdict, and the
+next flit presented after the verdict's cycle is the replay of the judged
+flit. RX then:
+
+#. drops every cancelled flit still in the flit buffer, and rewinds the
+   arrival counter to the judged flit's tag, so the replay reuses it;
+#. cancels every header of a cancelled flit between unpack and write-back, so
+   it neither writes its context nor pushes an entry;
+#. restores the unverified undo entries newest first, one macro write a cycle,
+   and drops the unverified release entries;
+#. resumes unpacking once the restore has finished.
+
+Replayed flits that arrive during the restore wait in the flit buffer, and
+verdicts that arrive for them during the restore are applied to the tag
+sequence as usual but mark no entry until the restore ends.
+
+Credits, buffer depths and the verdict latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RX keeps its own count of the credits that the link layer holds. It pulses
+``rxf_credit`` (one credit a cycle) while that count plus the flit buffer's
+occupancy is below 8. Credits are therefore returned as buffer slots free, at
+unpack, and after a bad verdict for every cancelled flit dropped from the
+buffer. After a core reset the link layer holds no credits, and RX returns
+eight once its context sweep is done.
+
+The undo log and the release buffer hold 20 entries each: 16 unverified
+headers plus the 4 that can be between unpack and write-back. Unpack reserves
+space as it issues: it stalls while either buffer's occupancy plus the headers
+in flight reaches 20. It also stalls while 16 unpacked flits have no verdict,
+so that no two live flits share a tag. Nothing can overflow whatever the
+verdict latency or ``rxh_ready`` do, and correctness never depends on either.
+
+The credit loop at one flit a cycle counts, in clock edges, the port register
+(1), the buffer write (2), unpack of a three-lane header and the slot's free
+(3), the credit output register (4), the link layer's credit register (5) and
+flit register (6), and our port register again (7). Seven credits are in the
+loop, so eight slots sustain one flit a cycle, which one full header a cycle
+needs. The verdict latency, from a flit's presenting cycle to its verdict's,
+must be at most 12 cycles for full rate: the unverified headers then stay
+within the 16 undo entries and 16 unverified flits. Longer latencies are
+correct, and slower.
+
+TX latency (R1) and RX throughput figures are measured by the testbench.
+
+Refresh bitmap and invalidation
+-------------------------------
+
+TX has one refresh bit per context stream. A core reset, ``txf_resync`` and a
+write to INVALIDATE_ALL set every bit. A write to INVALIDATE sets one. The
+decision stage reads the stream's bit and clears it. When a set and a clear of
+one bit fall in the same cycle, the bit stays set. The rule for firmware is
+therefore: the first header of the stream to reach the decision stage after
+the set is sent full. That header may have been accepted before the AHB
+response.
+
+The INVALIDATE write completes on AHB only after the core side has set the
+bit.
+
+Control and status registers
+----------------------------
+
+The AHB-Lite subordinate is on clk_fab. Registers are 32-bit words, accessed
+with ``hsize`` 2 at word-aligned addresses. Any other size, or an unmapped
+address, gets a two-cycle ERROR response. Registers in the core domain are
+reached through a request and acknowledge bridge to clk_core. An access to one
+while the core is in reset or sweeping completes with ERROR. The register map
+is in the interface notes.
+
+Counters are 48 bits and wrap. A write to SNAPSHOT copies every counter into
+its snapshot register in one clk_core cycle, and counter reads return the
+snapshot. A core reset clears the counters and the snapshots.
+
+Clocks
+------
+
+======== ======== ================= ======================================================
+clock    period   uncertainty       drives
+                  (setup / hold)
+======== ======== ================= ======================================================
+clk_core 941 ps   30 / 8 ps         TX, RX, context macros, core CSR side, counters
+clk_hst  1.0 ns   30 / 8 ps         the two DMA stages only
+clk_fab  2.0 ns   60 / 8 ps         AHB-Lite subordinate, fab side of the bridge
+clk_scan 10 ns    60 / 8 ps         every flop in ``shift``
+======== ======== ================= ======================================================
+
+The three functional clocks are asynchronous to each other. Each passes
+through a clock mux (``hce_clock_mux``) that selects clk_scan while
+``scan_mode`` is 1. The modes are ``func`` (``scan_mode`` and ``scan_en`` 0)
+and ``shift`` (both 1, only clk_scan runs). Capture is not a signed-off mode.
+
+Crossings
+~~~~~~~~~
+
+* fab to core: a request level, held until acknowledged, with address, write
+  flag and write data held stable under it (qualified by the request's
+  synchronizer);
+* core to fab: the acknowledge level and the read data held under it
+  (qualified by the acknowledge's synchronizer), and a ``core_active`` level;
+* clk_hst has no crossing: the DMA stages take no other signal.
+
+Resets
+------
+
+``rst_core_n``, ``rst_fab_n`` and ``rst_hst_n`` are asynchronous and active
+low. Each goes through its domain's ``hce_reset_sync``: two flops that assert
+asynchronously and release on the clock, then one plain flop. The plain flop's
+output is the domain's reset, so the domain's reset both asserts and releases
+on a clock edge, and handshake outputs are gated by it. Every other flop takes
+this reset synchronously. In ``shift``, ``scan_mode`` holds the domain resets
+released.
+
+Each reset's minimum length is 2 cycles of its own clock while that clock
+runs. The domain's reset then asserts within 2 edges of the falling input and
+releases 3 edges after the rising one, so every register sees at least one
+edge in reset.
+
+========== =====================================================================================
+reset      what a reset of this domain alone does
+========== =====================================================================================
+core       Clears both pipelines, the TX flit queue and credit count, the RX flit buffer, credit
+           count, undo log and release buffer, and the counters. Sets the whole refresh bitmap.
+           Then sweeps every context of both directions to zero (valid 0, epoch 0) in 128 cycles,
+           all banks at once. ``txh_ready``, ``rxh_valid``, ``txf_valid`` and ``rxf_credit`` are 0
+           from the edge on which the reset asserts until the sweep is done. No AHB access to a
+           core register is taken meanwhile: each completes with ERROR.
+fab        Clears the AHB side. A request in flight to the core side is withdrawn. If the core
+           side has already seen it, the access takes effect there once and its response is lost.
+           After the reset the fab side sends no request until the acknowledge of any earlier
+           one has fallen, so a stale acknowledge is ignored.
+hst        Clears both DMA stages to zero.
+========== =====================================================================================
+
+The link layer is told of our core reset by ``rst_core_n`` itself. It clears
+the RX credits that it holds and its pending verdicts when our core reset
+asserts, sends only on credits returned afterwards, and returns its own
+receive credits on ``txf_credit`` once the reset has ended. After either
+end's core reset the link retrains and pulses ``txf_resync``, which sets the
+whole refresh bitmap, so the partner's TX sends every stream full before any
+short header. Short headers that arrive in between find no valid context and
+are dropped and counted.
+
+Floorplan
+---------
+
+The outline and utilization follow from the first synthesis and are derived
+in the integration notes. TX is the north lane and RX the south lane, each
+running from its west pins to its east pins. Each lane's macros stand in one
+row at mid-lane, in pairs that face a shared pin channel, with the lane's
+context unit between the pairs. The DMA bus runs straight north to south on M5
+and M7 over both lanes. Pins on the west and east edges use M4 and M6, on the
+north and south edges M5 and M7. M8 and M9 carry power only.
+
+Scan
+----
+
+Sixteen chains, each within one clock domain and balanced within it. Plain
+flops are swapped to SDFH cells after synthesis and stitched by placement.
+SDFH has only QN, so chains invert. ``scan_out`` is gated by ``scan_mode``.
+No chain ends on a synchronizer's first stage.
