@@ -152,6 +152,7 @@ the first review and S1 to S5 from the second.
        9 edges against 8 slots, so full headers reach at most 889 per 1,000
        cycles.
      - high
-     - Slots free at unpack, which shortens the loop to 7 edges, and the
-       verdict latency for full rate is bounded at 12 cycles.
+     - Slots free at unpack, which shortens the loop to six cycles against
+       eight slots, and the verdict latency for full rate is bounded at 12
+       cycles.
      - bench run ``streams`` (full headers at one per cycle)

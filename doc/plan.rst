@@ -243,15 +243,17 @@ in flight reaches 20. It also stalls while 16 unpacked flits have no verdict,
 so that no two live flits share a tag. Nothing can overflow whatever the
 verdict latency or ``rxh_ready`` do, and correctness never depends on either.
 
-The credit loop at one flit a cycle counts, in clock edges, the port register
-(1), the buffer write (2), unpack of a three-lane header and the slot's free
-(3), the credit output register (4), the link layer's credit register (5) and
-flit register (6), and our port register again (7). Seven credits are in the
-loop, so eight slots sustain one flit a cycle, which one full header a cycle
-needs. The verdict latency, from a flit's presenting cycle to its verdict's,
-must be at most 12 cycles for full rate: the unverified headers then stay
-within the 16 undo entries and 16 unverified flits. Longer latencies are
-correct, and slower.
+A credit circulates in six cycles at one flit a cycle. The flit is taken by
+the port register on edge 1, written into the buffer on edge 2 and unpacked
+on edge 3, which frees its slot. The credit output register pulses on edge 4,
+the link layer's credit register takes it on edge 5 and its flit register on
+edge 6, and our port register takes the next flit on edge 7, which is edge 1
+of the next round. Six credits therefore sustain one flit a cycle, which one
+full header a cycle needs, and the eight slots leave two spare. The verdict
+latency, from a flit's presenting cycle to its verdict's, must be at most 12
+cycles for full rate: the unverified headers then stay within the 16 undo
+entries and 16 unverified flits with margin. Longer latencies are correct,
+and slower.
 
 TX latency (R1) and RX throughput figures are measured by the testbench.
 

@@ -1,0 +1,11 @@
+// Selects the scan clock in place of a functional clock while scan mode is on.
+module hce_clock_mux (
+    input  logic clk_func,
+    input  logic clk_scan,
+    input  logic select,
+    output logic clk_out
+);
+
+    assign clk_out = select ? clk_scan : clk_func;
+
+endmodule
