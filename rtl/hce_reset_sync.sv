@@ -7,6 +7,7 @@ module hce_reset_sync (
 );
 
     logic [1:0] release_stages;
+    logic       active;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -18,8 +19,11 @@ module hce_reset_sync (
 
     // The last flop has no asynchronous reset, so the domain reset also
     // asserts on a clock edge and the handshake outputs it gates stay clean.
+    // It holds the active level, so a flop that powers up at 0 starts in reset.
     always_ff @(posedge clk) begin
-        reset <= ~release_stages[1] & ~bypass;
+        active <= release_stages[1] | bypass;
     end
+
+    assign reset = ~active;
 
 endmodule
