@@ -48,6 +48,7 @@
       "+test=resync",
       "+test=resets",
       "+test=invalidate",
+      "+test=refresh",
       "+test=vectors"
     ]
   },

@@ -683,6 +683,74 @@ module hce_tb;
     check_counters("latency");
   endtask
 
+  task automatic check_depth(string where, logic [31:0] data);
+    if (data[15:8] > 8'd20 || data[23:16] > 8'd20) begin
+      bench.fail($sformatf("%s: CORE_STATUS shows undo %0d and release %0d entries, over 20", where, data[15:8],
+                           data[23:16]));
+    end
+  endtask
+
+  // Six flits of four short headers arrive back to back with verdicts held,
+  // so unpack must stop with exactly 20 headers past it.
+  task automatic fill_undo_log(int variant);
+    int          serials[$];
+    int          stream;
+    int          waited;
+    int          undo_peak;
+    int          release_peak;
+    logic [31:0] data;
+    string       where;
+    where = $sformatf("undo log at full depth, variant %0d", variant);
+    wait_core(1);
+    bench.verdict_hold = 1'b1;
+    bench.link_deliver = 1'b0;
+    for (int f = 0; f < 6; f++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        stream = 840 + (4 * f + lane + variant) % 12;
+        bench.far_send(stream, bench.short_header(stream), 1'b0);
+      end
+      bench.far_close();
+      serials.push_back(bench.far_last_serial());
+    end
+    bench.link_deliver = 1'b1;
+
+    // Fill
+    waited = 0;
+    data = '0;
+    while (data[15:8] != 8'd20 && waited < 100) begin
+      ahb_read(ADDRESS_CORE_STATUS, data);
+      check_depth(where, data);
+      waited++;
+    end
+    wait_core(60);
+    ahb_read(ADDRESS_CORE_STATUS, data);
+    if (data[15:8] != 8'd20 || data[23:16] != 8'd20) begin
+      bench.fail($sformatf("%s: undo %0d and release %0d entries with verdicts held, expected 20 each", where,
+                           data[15:8], data[23:16]));
+    end
+
+    // Verdicts
+    if (variant == 1) begin
+      bench.plan_bad(serials[0], 1);
+    end
+    if (variant == 2) begin
+      bench.plan_bad(serials[2], 1);
+    end
+    bench.rx_stall = variant == 3;
+    bench.verdict_hold = 1'b0;
+    if (variant == 3) begin
+      wait_core(60);
+      ahb_read(ADDRESS_CORE_STATUS, data);
+      check_depth(where, data);
+      if (data[15:8] != 8'd0) begin
+        bench.fail($sformatf("%s: %0d undo entries of verified flits left with rxh_ready low", where, data[15:8]));
+      end
+      bench.rx_stall = 1'b0;
+    end
+    watch_occupancy(8, undo_peak, release_peak);
+    drain(where);
+  endtask
+
   task automatic test_stalls();
     int          undo_peak;
     int          release_peak;
@@ -765,6 +833,14 @@ module hce_tb;
     bench.plan_bad_oldest();
     bench.verdict_hold = 1'b0;
     drain("sixteen flits");
+
+    // Undo log at exactly its depth, then good verdicts, a bad one on the
+    // oldest flit, a bad one on the third, and good ones with rxh_ready low
+    bench.far_setup(840, 12);
+    drain("far-end set-up");
+    for (int variant = 0; variant < 4; variant++) begin
+      fill_undo_log(variant);
+    end
     bench.link_mode = MODE_LOOPBACK;
     check_counters("stalls");
   endtask
@@ -1094,12 +1170,24 @@ module hce_tb;
     if (response == RESP_HUNG) begin
       bench.fail($sformatf("core register access with a fab reset in its cycle %0d hung", cycle));
     end
-    access_after_fab_reset($urandom);
     counter = (counter + 3) % COUNTER_COUNT;
-    read_counter(counter, value);
-    if (value != snapshot[counter]) begin
-      bench.fail($sformatf("counter %0d read after a fab reset in cycle %0d gave %0d, snapshot holds %0d",
-                           counter, cycle, value, snapshot[counter]));
+
+    // Every other time the first access after the reset goes to a core
+    // register, while the acknowledge of the withdrawn request may still be up.
+    if (cycle % 2 == 1) begin
+      ahb_access(1'b0, ADDRESS_COUNTERS + 12'(8 * counter), 32'd0, 3'd2, 1'b1, data, response);
+      if (response != RESP_OKAY || data != 32'(snapshot[counter])) begin
+        bench.fail($sformatf("counter %0d read at once after a fab reset in cycle %0d gave %h, response %0d",
+                             counter, cycle, data, response));
+      end
+      access_after_fab_reset($urandom);
+    end else begin
+      access_after_fab_reset($urandom);
+      read_counter(counter, value);
+      if (value != snapshot[counter]) begin
+        bench.fail($sformatf("counter %0d read after a fab reset in cycle %0d gave %0d, snapshot holds %0d",
+                             counter, cycle, value, snapshot[counter]));
+      end
     end
   endtask
 
@@ -1205,6 +1293,25 @@ module hce_tb;
     bench.bad_permille = 0;
     drain("resets");
     check_counters("resets");
+
+    // Snapshots cleared by a core reset
+    read_snapshots(snapshot);
+    if (snapshot[0] == 0 || snapshot[5] == 0) begin
+      bench.fail("counters are zero before the core reset, so the clearing of the snapshots is not shown");
+    end
+    pulse_core_reset(2, 1'b0);
+    wait_core_active();
+    bench.tx_auto = 1'b1;
+    wait_core(200);
+    drain("traffic after the core reset");
+    for (int counter = 0; counter < COUNTER_COUNT; counter++) begin
+      read_counter(counter, snapshot[counter]);
+      if (snapshot[counter] != 0) begin
+        bench.fail($sformatf("counter %0d reads %0d after a core reset with no SNAPSHOT since, expected 0", counter,
+                             snapshot[counter]));
+      end
+    end
+    check_counters("after the core reset");
   endtask
 
   task automatic invalidate_burst(int stream, int offset, int other);
@@ -1321,6 +1428,55 @@ module hce_tb;
     ahb_expect_value(ADDRESS_SCRATCH, 32'ha5a5_5a5a, '1);
   endtask
 
+  // One header to every context stream, each short unless its refresh bit
+  // is set. The model checks each header, and the counts give the summary.
+  task automatic sweep_contexts(string where, int expected_full);
+    longint full_before;
+    longint short_before;
+    longint full_count;
+    full_before = bench.count_tx_full;
+    short_before = bench.count_tx_short;
+    for (int s = 0; s < CONTEXT_COUNT; s++) begin
+      bench.push_header(s, bench.short_header(s), 0);
+    end
+    drain(where);
+    full_count = bench.count_tx_full - full_before;
+    if (full_count != expected_full || bench.count_tx_short - short_before != CONTEXT_COUNT - expected_full) begin
+      bench.fail($sformatf("%s: %0d of %0d streams went full, expected %0d", where, full_count, CONTEXT_COUNT,
+                           expected_full));
+    end
+  endtask
+
+  task automatic test_refresh();
+    bench.link_mode = MODE_LOOPBACK;
+    bench.set_verdict_latency(4, 4);
+    bench.tx_credit_delay = 1;
+
+    // Contexts on every stream, then every refresh bit clear
+    sweep_contexts("first header after the core reset", CONTEXT_COUNT);
+    sweep_contexts("second header after the core reset", 0);
+
+    // txf_resync sets every bit
+    bench.resync_requests = 1;
+    wait_core(4);
+    sweep_contexts("after txf_resync", CONTEXT_COUNT);
+    sweep_contexts("after the full sweep", 0);
+
+    // INVALIDATE_ALL sets every bit
+    invalidate(-1);
+    sweep_contexts("after INVALIDATE_ALL", CONTEXT_COUNT);
+
+    // INVALIDATE sets its own bit and no other
+    invalidate(1500);
+    sweep_contexts("after INVALIDATE of stream 1500", 0);
+    invalidate(517);
+    sweep_contexts("after INVALIDATE of stream 517", 1);
+    invalidate(0);
+    invalidate(1023);
+    sweep_contexts("after INVALIDATE of streams 0 and 1023", 2);
+    check_counters("refresh");
+  endtask
+
   task automatic test_vectors();
     string        path;
     string        line;
@@ -1397,6 +1553,7 @@ module hce_tb;
       "resync": test_resync();
       "resets": test_resets();
       "invalidate": test_invalidate();
+      "refresh": test_refresh();
       "vectors": test_vectors();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase

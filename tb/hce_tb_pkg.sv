@@ -191,8 +191,11 @@ package hce_tb_pkg;
       end
       text = $sformatf("refresh %0d", refresh[stream]);
       foreach (pending[stream][i]) begin
-        text = {text, $sformatf(", set pending from %0d to %0d%s", event_start[pending[stream][i]],
-                                event_end[pending[stream][i]], pending_maybe[stream][i] ? " maybe taken" : "")};
+        text = {text, $sformatf(", set pending from %0d to %0d", event_start[pending[stream][i]],
+                                event_end[pending[stream][i]])};
+        if (pending_maybe[stream][i]) begin
+          text = {text, " maybe taken"};
+        end
       end
       return text;
     endfunction
