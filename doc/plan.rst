@@ -205,7 +205,12 @@ presented in an earlier cycle and has no verdict yet. A verdict with no such
 flit is a link-layer error: it is ignored and counted in ``rx_verdict_errors``.
 
 A good verdict marks every undo and release entry of its flit as verified, and
-so does a header that reaches write-back after its flit's good verdict. The
+so does a header that reaches write-back after its flit's good verdict. A
+header at write-back in the very cycle in which its flit's good verdict is
+applied is pushed verified too, since write-back compares its tag with that
+verdict. Without this, the header's entries would stay unverified below
+verified ones, retirement would stop at them for ever, and a later bad verdict
+would restore a verified context (found by the RX pipeline model). The
 oldest undo entry retires once verified, one a cycle. The release buffer head
 is sent on ``rxh_`` once verified.
 
