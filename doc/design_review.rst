@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time from the plan and the
 requirements alone. Each row is a case that broke the plan, worked step by
 step, with the fix and the test or run that covers it. Rows R1 to R10 come from
-the first review and S1 to S5 from the second.
+the first review, S1 to S5 from the second, and M1 from the model check of
+the RX pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,14 @@ the first review and S1 to S5 from the second.
        eight slots, and the verdict latency for full rate is bounded at 12
        cycles.
      - bench run ``streams`` (full headers at one per cycle)
+   * - M1
+     - A flit holds a full and a short header, and its good verdict is
+       applied in the cycle in which the full header is at write-back. The
+       full header's entries are pushed unverified under the short header's
+       verified ones, so retirement stops for ever and a later replay
+       restores a verified context.
+     - high
+     - A header at write-back in the cycle in which its flit's good verdict
+       is applied is pushed verified. Found by the RX pipeline model.
+     - Murphi model of the RX pipeline (``make -C model/murphi same-cycle``
+       shows the failure without the rule), bench run ``verdicts``

@@ -1,0 +1,13 @@
+# CONSTRAINTS ON THE BUILT TREE
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only once the tree is built, so the constraints are read again
+# with clock_tree_built set. SDC_FILE is cleared by this stage, so the
+# file comes from HCE_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(HCE_SDC)
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
