@@ -66,3 +66,7 @@ near the lane boundary, not in bands under the north and south pins, since
 nothing holds them there yet. Their paths are short against the 1.0 ns
 clk_hst period, so timing does not suffer, but they take room in the middle
 of both lanes. Region constraints for them are left for the next pass.
+
+The CI script on a clean clone repeated the floorplan and the placed slack
+exactly (-42.7 ps, -462.7 ps), and took 28 minutes in all, of which the flow
+through the place checks is about 20 and the mutant analysis 2.5.
