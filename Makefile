@@ -15,7 +15,7 @@ STAGE = python3 flow/stage.py
 RTL_FILES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 COMMON    = design.json flow/config.mk flow/stage.py
 
-.PHONY: all synth floorplan place check-floorplan model ci clean-flow
+.PHONY: all synth floorplan place check-floorplan reset-x model ci clean-flow
 
 all: place
 
@@ -68,8 +68,22 @@ check-floorplan: place
 	fi
 	@echo "check_floorplan.py refused MAX_ROUTING_LAYER=M9"
 
+# FOUR-STATE RESET CHECK
+# Icarus keeps X, which Verilator does not. The check runs once as built and
+# once with the core reset never applied, which it must refuse.
+RESET_X_FILES = tests/reset_x/hce_reset_x_tb.sv tests/reset_x/icg_model.v rtl/models/fakeregfile_128x64.sv $(RTL_FILES)
+
+reset-x:
+	@mkdir -p build/reset_x
+	iverilog -g2012 -o build/reset_x/sim -s hce_reset_x_tb $(RESET_X_FILES) 2> build/reset_x/compile.log
+	vvp -n build/reset_x/sim | tee build/reset_x/run.log | grep -q '^RESET X CHECK PASS'
+	@if vvp -n build/reset_x/sim +hold_reset=core | grep -q '^RESET X CHECK PASS'; then \
+	    echo "reset-x accepted a core that was never reset"; exit 1; \
+	fi
+	@echo "reset-x passed, and refused a core that was never reset"
+
 # CONTINUOUS INTEGRATION
-ci: check-floorplan
+ci: reset-x check-floorplan
 	python3 -m pytest -q -p no:cacheprovider model/test_hce_model.py
 	signoff run signoff/hce.toml --only lock,design,bench,mutants --out build/signoff/ci
 	signoff run signoff/hce.toml --early $(RESULTS)/3_place.odb

@@ -50,7 +50,8 @@ needs Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (in
 
 | command | does |
 | --- | --- |
-| `make ci` | the test command: signoff's lock, design, bench and mutants checks, the model tests, the flow through global placement, `signoff run --early` on the placed database and the floorplan rules |
+| `make ci` | the test command: the four-state reset check, the flow through global placement with the floorplan rules, the model tests, signoff's lock, design, bench and mutants checks, and `signoff run --early` on the placed database |
+| `make reset-x` | Icarus simulation in which no control output may be unknown once each reset has acted; it must also refuse a core that is never reset |
 | `make synth`, `make floorplan`, `make place` | the flow stages; each is redone only when the content of its inputs changes |
 | `make check-floorplan` | holds the placed design and the flow's settings to the floorplan and scan rules |
 | `make model` | the Murphi models of the replay protocol and the RX pipeline (outside CI) |
@@ -62,8 +63,9 @@ outside the checkout.
 
 - Clock trees with the skew schedule, routing, GDS and a full `signoff run`
   in both modes and at every corner.
-- The project's own checks for scan shift, four-state reset, hold-buffer
-  share, schedule and insertion, and IR drop per rail.
+- The project's own checks for scan shift, hold-buffer share, schedule and
+  insertion, and IR drop per rail. The four-state reset check (`make
+  reset-x`) exists and passes.
 - Placed setup at SS misses by 42.7 ps, on the RX context loop (macro read,
   forwarding select, 44-bit add).
 - One mutant survives (the undo-log reservation bit in unpack). The release
