@@ -362,13 +362,38 @@ are dropped and counted.
 Floorplan
 ---------
 
-The outline and utilization follow from the first synthesis and are derived
-in the integration notes. TX is the north lane and RX the south lane, each
-running from its west pins to its east pins. Each lane's macros stand in one
-row at mid-lane, in pairs that face a shared pin channel, with the lane's
-context unit between the pairs. The DMA bus runs straight north to south on M5
-and M7 over both lanes. Pins on the west and east edges use M4 and M6, on the
-north and south edges M5 and M7. M8 and M9 carry power only.
+TX is the north lane and RX the south lane, each running from its west pins
+to its east pins. Each lane's eight macros stand in one row at mid-lane, in
+pairs that face a shared pin channel (the west macro mirrored, MY, the east
+one R0), since every macro pin is on the macro's west edge in M4. The DMA bus
+runs straight north to south on M5 and M7 over both lanes. Pins on the west
+and east edges use M4 and M6, on the north and south edges M5 and M7. M8 and
+M9 carry power only.
+
+The outline is derived from the synthesized netlist by the floorplan script,
+which counts every flop at the area of its SDFH scan twin:
+
+=================================== ==================================
+quantity                            value
+=================================== ==================================
+standard cells, flops as SDFH       8,268 um2 (14,373 flops)
+macros, 16 of 8.36 x 33.6 um        4,494 um2
+core at 52% starting utilization    (8,268 + 4,494) / 0.52 = 24,542 um2
+height at 1.3:1                     sqrt(24,542 / 1.3) = 137.4 um, rounded to
+                                    138.240 um (64 x 2.16 um)
+width                               24,542 / 138.24 = 177.5 um, rounded to
+                                    177.552 um (411 x 0.432 um)
+aspect                              1.284
+=================================== ==================================
+
+The height is a multiple of 2.16 um, eight rows of 0.27 um and 45 M4 tracks,
+and the width a multiple of 0.432 um, eight sites and nine M5 tracks, so
+rows, tracks and macro positions share one grid. Each lane is 69.1 um tall
+and its macro row with halos takes 35.8 um, which leaves 16.7 um of rows
+above and below the row. A pair of macros with its 8 um channel is 24.7 um
+wide, and pairs stand 10 um apart, so a lane's row is about 129 um of the
+177.6 um core. The halo around each macro is 1.0 um in x and 1.08 um (four
+rows) in y. The die adds a 2.16 um margin on each side.
 
 Scan
 ----
