@@ -9,9 +9,15 @@ STAMPS  := $(BUILD)/stamps
 RESULTS := $(BUILD)/results/asap7/hce/base
 REPORTS := $(BUILD)/reports/asap7/hce/base
 
-ORFS  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
-        NUM_CORES=$(NUM_CORES) CONTEXT_BANKS=$(CONTEXT_BANKS)
+# Routing and the ECO run on more threads. A stage repeats its result
+# exactly only at the same thread count, so the routing stages keep theirs
+# among their settings.
+ROUTE_CORES ?= 12
+
+ORFS_AT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+          DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) CONTEXT_BANKS=$(CONTEXT_BANKS)
+ORFS       = $(ORFS_AT) NUM_CORES=$(NUM_CORES)
+ROUTE_ORFS = $(ORFS_AT) NUM_CORES=$(ROUTE_CORES)
 STAGE = python3 flow/stage.py
 
 RTL_FILES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -75,25 +81,27 @@ cts: place
 grt: cts
 	@$(STAGE) --name grt --stamp $(STAMPS)/grt.sha256 \
 	    --inputs $(STAMPS)/cts_shift.sha256 flow/route.mk \
+	    --settings ROUTE_CORES=$(ROUTE_CORES) \
 	    --outputs $(RESULTS)/5_1_grt.odb \
-	    -- $(ORFS) do-5_1_grt
+	    -- $(ROUTE_ORFS) do-5_1_grt
 
 route: grt
 	@$(STAGE) --name route --stamp $(STAMPS)/route.sha256 \
 	    --inputs $(STAMPS)/grt.sha256 \
 	    --outputs $(RESULTS)/5_4_routed.odb \
-	    -- $(SHELL) -c '$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	    -- $(SHELL) -c '$(ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	                    cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_routed.odb'
 
 # TIMING ECO
 # The last misses are repaired on the routed database, one mode a session:
 # slew, setup and hold in functional operation, then hold in shift, after
 # which the block is routed again.
-ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+ECO_RUN = $(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 eco: route
 	@$(STAGE) --name eco --stamp $(STAMPS)/eco.sha256 \
 	    --inputs $(RESULTS)/5_4_routed.odb flow/route.mk flow/eco.tcl flow/final.tcl flow/shift_enables.tcl \
 	             constraints/hce_func.sdc constraints/hce_shift.sdc \
+	    --settings ROUTE_CORES=$(ROUTE_CORES) \
 	    --outputs $(RESULTS)/5_route.odb \
 	    -- $(SHELL) -c '$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_func HCE_ECO_MODE=func HCE_ECO_ROUTE=0 \
 	                        HCE_ECO_IN=5_4_routed.odb HCE_ECO_OUT=5_5_eco_func.odb && \

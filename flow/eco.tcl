@@ -50,14 +50,16 @@ proc eco_report {label} {
 }
 eco_report "before repair"
 
-# A mode with nothing to repair leaves the database as it is.
+# A mode with nothing to repair leaves the database as it is. It is
+# copied rather than written, since extraction has dropped the router's
+# patches from the one in memory.
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "ECO: worst setup %.2f ps, worst hold %.2f ps before repair" $worst_setup $worst_hold]
 set repair [expr {$worst_hold < 0 || ($worst_setup < 0 && $mode eq "func")}]
 if {!$repair && (!$::env(HCE_ECO_ROUTE) || [design_is_routed])} {
     puts "ECO: nothing to repair or route"
-    write_db $::env(RESULTS_DIR)/$::env(HCE_ECO_OUT)
+    file copy -force $::env(RESULTS_DIR)/$::env(HCE_ECO_IN) $::env(RESULTS_DIR)/$::env(HCE_ECO_OUT)
     exit
 }
 
@@ -165,12 +167,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# The changed nets are extracted again for the report.
+# The database is written before extraction, which drops the router's
+# patches. Run 07 lost them and showed 11,600 V1 enclosure markers.
+write_db $::env(RESULTS_DIR)/$::env(HCE_ECO_OUT)
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
 eco_report "after repair"
-
-write_db $::env(RESULTS_DIR)/$::env(HCE_ECO_OUT)

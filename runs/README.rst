@@ -18,6 +18,7 @@ run stage reached                  commit       WNS      TNS       hold   overfl
 04  routed, signoff in part        33a81e2      -19.8    -90.6     -78.0  0        n/r   n/r     9,383
 05  routed, signoff, no ECO        5dff7d4      -11.4    -20.6     -50.6  0        106   57,241  9,487
 06  routed, signoff, no ECO        23f08f6      -26.7    -73.3     -5.7   0        0     57,369  9,494
+07  ECO on run 06, routed again  e9d4621      +0.9     0         +3.5   n/r      12,694 57,447  9,500
 === ============================== ============ ======== ========= ====== ======== ===== ======= =======
 
 Records:
@@ -28,3 +29,4 @@ Records:
 - `04_first_full_pass.rst`: the first pass of the frozen RTL to GDS and signoff
 - `05_both_modes.rst`: repair in both modes, the gated macro clock, and the second pass to GDS and signoff
 - `06_grid_and_shift.rst`: the finer power grid and shift timing through the clock gates
+- `07_eco_route.rst`: the ECO's repair in both modes and its full route, which lost the router's patches
