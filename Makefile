@@ -23,7 +23,7 @@ STAGE = python3 flow/stage.py
 RTL_FILES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 COMMON    = design.json flow/config.mk flow/stage.py
 
-.PHONY: all synth floorplan place cts grt route eco final check-floorplan reset-x targets clock-schedule \
+.PHONY: all synth floorplan place cts grt route eco final handoff check-floorplan reset-x targets clock-schedule \
         scan-shift signoff model ci clean-flow
 
 all: final
@@ -116,6 +116,24 @@ final: eco
 	    --outputs $(BUILD)/final.odb $(BUILD)/final.gds \
 	    -- $(SHELL) -c '$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	                    cp $(RESULTS)/6_final.odb $(BUILD)/final.odb && cp $(RESULTS)/6_final.gds $(BUILD)/final.gds'
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, extracted parasitics, the constraints of both
+# modes, the skew schedule, and a timing model for the slow and the fast
+# corner, each written in a session of its own.
+HANDOFF      = $(BUILD)/handoff
+HANDOFF_RUN  = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl HCE_HANDOFF_DIR=$(CURDIR)/$(HANDOFF)
+handoff: final
+	@mkdir -p $(HANDOFF)
+	@$(STAGE) --name handoff --stamp $(STAMPS)/handoff.sha256 \
+	    --inputs $(STAMPS)/final.sha256 flow/handoff.tcl constraints/hce_func.sdc constraints/hce_shift.sdc \
+	             flow/skew_schedule.csv \
+	    --outputs $(HANDOFF)/hce.gds $(HANDOFF)/hce.lef $(HANDOFF)/hce.v $(HANDOFF)/hce.spef \
+	              $(HANDOFF)/hce_func_slow.lib $(HANDOFF)/hce_func_fast.lib \
+	    -- $(SHELL) -c '$(HANDOFF_RUN) RUN_LOG_NAME_STEM=7_handoff_slow CORNERS=slow && \
+	                    $(HANDOFF_RUN) RUN_LOG_NAME_STEM=7_handoff_fast CORNERS=fast && \
+	                    cp $(BUILD)/final.gds $(HANDOFF)/hce.gds && cp $(RESULTS)/6_final.spef $(HANDOFF)/hce.spef && \
+	                    cp constraints/hce_func.sdc constraints/hce_shift.sdc flow/skew_schedule.csv $(HANDOFF)/'
 
 # FLOORPLAN AND SCAN RULES
 # The rules are held against the settings that the flow actually used, and
@@ -215,7 +233,7 @@ clock-schedule:
 # Rebuilds every stage whose inputs changed, up to the GDS, then runs the
 # sign-off command in full and the project's own checks. Every step runs,
 # and the target fails if any of them failed.
-signoff: final
+signoff: handoff
 	@status=0; \
 	signoff run signoff/hce.toml -D build=$(BUILD) --record --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory reset-x || status=1; \

@@ -80,7 +80,8 @@ needs Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (in
 | `make scan-shift` | shifts a random pattern through every chain of the final netlist (Verilator); it must also refuse `scan_mode` held at 0 |
 | `make targets` | hold-buffer share, SLVT share and outline of the final database, and the static drop per rail from the last signoff run |
 | `make clock-schedule` | routed clk_core arrivals at SS against `flow/skew_schedule.csv`, insertion delay and skew |
-| `make signoff` | rebuilds every stage whose inputs changed, up to the GDS, then runs `signoff run` in full and the four project checks above (hours, outside CI) |
+| `make handoff` | the views for integration in `build/hce/handoff/`: GDS, abstract LEF, netlist, SPEF, the SDC of both modes, the skew schedule, and a Liberty timing model at the slow and the fast corner |
+| `make signoff` | rebuilds every stage whose inputs changed, up to the GDS and the hand-off views, then runs `signoff run` in full and the four project checks above (hours, outside CI) |
 | `make model` | the Murphi models of the replay protocol and the RX pipeline (outside CI) |
 
 `build/` holds every result and is not committed. Make it a link to a folder
@@ -102,8 +103,9 @@ outside the checkout.
   it.
 - The DMA stages are placed near the lane boundary, not in bands under the
   north and south pins as the plan has them.
-- The hand-off views (LEF, Liberty, netlist, SPEF and SDC for integration)
-  are not yet built by the Makefile.
+- The timing models of the hand-off are written for the functional mode
+  only, at the slow and the fast corner. They have not been read back into
+  a parent design.
 
 ## Documents
 
