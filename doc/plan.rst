@@ -412,11 +412,27 @@ The tree builder then builds one tree a clock from BUFx12 (LVT), with clock
 wires estimated at M5's resistance and capacitance. The clock gates of the
 TX flit queue, the RX flit buffer, the undo log, the release buffer and the
 CSR get subtrees of their own, and each gate is given the ICGx2 LVT cell.
-The builder balances the register tree against the gated subtrees with
-delay buffers, but its estimate runs long and leaves the ungated registers
-last. The clock script therefore removes those buffers and puts back only
-the BUFx12 stages that bring the earliest ungated register up to the
-earliest gated one.
+The builder hangs the gates on a tree of their own beside the register
+tree, two to four gates of one unit to a leaf, and balances the two trees
+with delay buffers. Its estimate runs long and left the ungated registers
+last, so the clock script removes those buffers and aligns the gates
+itself.
+
+A gated subtree takes 30 ps (undo log, 80 registers near the gate) to
+146 ps (release buffer, 144 registers spread over the whole unit) from the
+gate's clock pin to its registers, so the gates cannot all hang at one
+level. Each leaf of the gate tree is moved to the tree buffer whose
+arrival, with the wire to the leaf, brings the mean of its gates' registers
+nearest the mean of the ungated registers, with BUFx2 delay stages in front
+where no buffer is late enough. The release buffer's leaves sit 95 um from
+the gate tree's root and need it directly, so that root is a BUFx24. A tap
+on the register tree delays every ungated register below it, and those are
+not moved again, so a register-tree buffer above 300 registers is no tap.
+The ungated registers arrived 10 ps earlier once routed than the placement
+estimate had them in run 06, and the gated ones 1.5 ps earlier, so the
+gates aim 8 ps ahead of the ungated mean. On run 06's placement the
+registers then spread from 282.0 to 330.5 ps, against 281.6 to 350.6 ps
+before.
 
 The two context reads are helped by clocking their macros early. The offsets
 are listed in ``flow/skew_schedule.csv``, with their endpoints and the path
@@ -436,7 +452,9 @@ the slow corner, midway between early and late arrival. The scheduled pins
 are taken off the clock net before the tree is built. Afterwards each
 macro's two clock pins get a BUFx12 leaf, which the clock script hangs on
 the tree buffer whose arrival brings the macro nearest its scheduled time,
-with BUFx2 delay stages in front where no buffer is late enough. Only
+with BUFx2 delay stages in front where no buffer is late enough. Macros and
+gate leaves are placed together, round by round, and the register mean is
+measured again in each round, since every move loads the tree. Only
 buffers ahead of every clock gate are taps, since a macro behind a gate
 would be clocked only while that gate is enabled. The RX
 offset is the larger because the RX read path was 43 ps short at placement

@@ -19,6 +19,7 @@ run stage reached                  commit       WNS      TNS       hold   overfl
 05  routed, signoff, no ECO        5dff7d4      -11.4    -20.6     -50.6  0        106   57,241  9,487
 06  routed, signoff, no ECO        23f08f6      -26.7    -73.3     -5.7   0        0     57,369  9,494
 07  ECO on run 06, routed again  e9d4621      +0.9     0         +3.5   n/r      12,694 57,447  9,500
+08  routed, ECO, signoff         de232e4      +1.0     0         +3.8   0        0     56,645  9,441
 === ============================== ============ ======== ========= ====== ======== ===== ======= =======
 
 Records:
@@ -30,3 +31,4 @@ Records:
 - `05_both_modes.rst`: repair in both modes, the gated macro clock, and the second pass to GDS and signoff
 - `06_grid_and_shift.rst`: the finer power grid and shift timing through the clock gates
 - `07_eco_route.rst`: the ECO's repair in both modes and its full route, which lost the router's patches
+- `08_gate_alignment.rst`: the clock gates aligned to the ungated registers, and the first ECO'd run to GDS

@@ -14,42 +14,43 @@ The block is one flat level, `hce`, in ASAP7 at 1.0625 GHz.
 
 ![Routed block: TX lane north (red), RX lane south (blue), CSR (green), DMA stages (purple), other logic and repair buffers (grey), context macros (dark), routed clock nets (black)](runs/pictures/routed.png)
 
-The design is not signed off. Run 06 took the frozen RTL (commit cf61995)
-to a routed GDS with no router violation, with the flow of commit 23f08f6
-and without its ECO stage, and `signoff run` ran every check on it in both
-modes at every corner. With every miss listed in `signoff/pending`, with the
-project's own misses, its verdict is SIGNOFF OPEN: slack, clocks and
-electrical are open, and 26 checks pass.
+The design is not signed off. Run 08 took the frozen RTL (commit cf61995)
+to a routed GDS with the flow of commit de232e4, its ECO included, and
+`signoff run` ran every check on it in both modes at every corner. With
+its misses listed in `signoff/pending`, the verdict is SIGNOFF OPEN: 27
+checks pass, and clocks (one clock pin's slew at TT) and electrical (one
+pin's slew at SS) are open, with six macro clock pins off the skew
+schedule.
 
 ## Targets
 
-Figures are from run 06 (RTL of commit cf61995, flow of commit 23f08f6,
-no ECO) unless the run column says otherwise. Slack is at signoff's
-extraction, with 5% OCV and the specification's uncertainty. Paths through
-the context macros, power and drop are estimates, because the macros have a
-typical view only.
+Figures are from run 08 (RTL of commit cf61995, flow of commit de232e4).
+Slack is at signoff's extraction, with 5% OCV and the specification's
+uncertainty. Paths through the context macros, power and drop are
+estimates, because the macros have a typical view only.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | throughput, TX | 1,000 headers per 1,000 cycles | 1000 | bench `test=workload` |
 | throughput, RX | 1,000 headers per 1,000 cycles | 1000 | bench `test=workload` |
 | TX latency without back-pressure | at most 8 cycles | 4 lone, 7 in a burst of four | bench `test=latency` |
-| setup at SS, func | slack at least 0 | -26.7 ps, 7 endpoints, TNS -73.3 ps (RX context loop) | run 06, signoff |
-| hold at SS and FF, func | slack at least 0 | SS +16.6 ps, FF +2.2 ps | run 06, signoff |
-| hold in shift | slack at least 0 | SS +3.0 ps; TT -2.1 ps and FF -5.7 ps at one endpoint from `scan_in[12]` | run 06, signoff |
-| port budgets | west 380, east 425, DMA 470, AHB 1000 ps | in the SDC; clk_core port registers up to 48.6 ps from the mean at SS, against 47.05 ps | run 06, signoff |
-| clk_core insertion | at most 350 ps | 371.0 ps | run 06, `make clock-schedule` |
-| skew outside the schedule | at most 80 ps | 101.5 ps (269.5 to 371.0 ps) | run 06, `make clock-schedule` |
-| scheduled offsets | at most 120 ps, routed arrival within 15 ps | 30 and 70 ps; 19 of 32 pins 16 to 25 ps off | run 06, `make clock-schedule` |
-| hold buffers | at most 10% of standard-cell area | 3.24% (4,223 cells, 307.9 um2) | run 06, `make targets` |
-| SLVT cells | at most 25% | 0% (SLVT is not in the libraries used) | run 06, `make targets` |
+| setup at SS, func | slack at least 0 | +1.0 ps (RX context loop) | run 08, signoff |
+| hold at SS and FF, func | slack at least 0 | SS +26.0 ps, FF +5.0 ps | run 08, signoff |
+| hold in shift | slack at least 0 | SS +19.4 ps, TT +10.7 ps, FF +3.8 ps | run 08, signoff |
+| port budgets | west 380, east 425, DMA 470, AHB 1000 ps | in the SDC; clk_core port registers within 30.8 ps of the mean at SS, against 47.05 ps | run 08, signoff |
+| clk_core insertion | at most 350 ps | 327.8 ps | run 08, `make clock-schedule` |
+| skew outside the schedule | at most 80 ps | 68.6 ps (259.2 to 327.8 ps) | run 08, `make clock-schedule` |
+| scheduled offsets | at most 120 ps, routed arrival within 15 ps | 30 and 70 ps; 26 of 32 pins within 15 ps, 6 pins 25 to 33 ps late | run 08, `make clock-schedule` |
+| hold buffers | at most 10% of standard-cell area | 2.69% (3,487 cells, 254.2 um2) | run 08, `make targets` |
+| SLVT cells | at most 25% | 0% (SLVT is not in the libraries used) | run 08, `make targets` |
 | starting utilization | 52% | 52.2% | run 06, `make check-floorplan` |
-| outline | about 1.3:1, wider than tall | core 177.984 x 138.240 um (die 182.304 x 142.560 um, 25,989 um2), 1.288 | run 06, `make targets` |
-| static IR drop | at most 3% per rail | VDD 1.47%, VSS 1.62% | run 06, signoff and `make targets` |
-| DRC | no class beyond a stock block's | none beyond the stock classes, in the 57 windows drawn | run 06, signoff |
-| size | about 50,000 instances and 16 macros | 47,544 cells synthesized, 57,369 standard cells routed, 16 macros | run 06 |
-| scan shift | every chain returns its pattern | 16 chains, 14,373 flops, pass | run 06, `make scan-shift` |
-| design, bench, mutants, coverage | signoff bars | pass; mutants 29 of 30 and 20 of 20, lines 100%, branches 99.5% | run 06, signoff |
+| outline | about 1.3:1, wider than tall | core 177.984 x 138.240 um (die 182.304 x 142.560 um, 25,989 um2), 1.288 | run 08, `make targets` |
+| static IR drop | at most 3% per rail | VDD 1.48%, VSS 1.63% | run 08, signoff and `make targets` |
+| DRC | no class beyond a stock block's | none beyond the stock classes | run 08, signoff |
+| slew | 0.32 ns on data, 60 ps on clock pins at TT | one data pin at 0.3209 ns (SS), one clock pin at 65.6 ps (TT) | run 08, signoff |
+| size | about 50,000 instances and 16 macros | 47,544 cells synthesized, 56,645 standard cells routed, 16 macros | run 08 |
+| scan shift | every chain returns its pattern | 16 chains, 14,373 flops, pass | run 08, `make scan-shift` |
+| design, bench, mutants, coverage | signoff bars | pass; mutants 29 of 30 and 20 of 20, lines 100%, branches 99.5% | run 08, signoff |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -89,15 +90,9 @@ outside the checkout.
 
 ## Open items
 
-- The misses of run 06 in `signoff/pending`: setup at SS on the RX context
-  loop, hold in shift at one chain input, slew on three pins, and the
-  clk_core port registers' skew. The ECO stage (slew, setup and hold in
-  both modes, then a full route from the updated guides) is in the flow,
-  but no run has yet taken it to GDS.
-- The skew schedule check: insertion and skew are over their limits because
-  the clock gates' subtrees of 144 to 480 registers arrive last, and the
-  macro clock pins arrive up to 25 ps away from where the tree stage aimed
-  them once routed.
+- The misses of run 08 in `signoff/pending`: slew at one scan input at SS,
+  slew at one register clock pin at TT, and six macro clock pins that the
+  schedule stage left 25 to 33 ps late.
 - One mutant survives (the undo-log reservation bit in unpack). The release
   buffer's reservation is never below the undo log's, so no test can show
   it.
