@@ -15,33 +15,32 @@ from a register, so no path runs from port to port. Behaviour at the ports
 and registers is given in Muphrid-HCE interface, and the formats, pipelines
 and floorplan in Muphrid-HCE specification.
 
-Status at run 09
+Status at run 11
 ----------------
 
-Every figure in this section is from run 09, a ``make signoff`` from a
-clean checkout of commit 54e3664 (RTL of commit cf61995), with slack at
+Every figure in this section is from run 11, a ``make signoff`` from a
+clean checkout of commit 65558e9 (RTL of commit cf61995), with slack at
 signoff's extraction, 5% OCV and the specification's uncertainty. When a
 later run is recorded, this section is replaced as a whole. The other
 sections give rules and design facts that do not change from run to run.
 
-Signoff's verdict is SIGNOFF OPEN. It passes 26 checks, and the clocks and
-electrical checks stay open with the misses listed in ``signoff/pending``.
-The block is not signed off. Every setup and hold check is met, with the
-margins given below.
+Signoff's verdict is SIGNOFF PASS: 28 checks pass, and six have nothing to
+judge (frozen, antenna, rebuilt, levels, faults, record). Every project
+check passes as well. The thinnest margin is hold at FF into the north DMA
+input registers, +2.3 ps, below the 5 ps that the flow aims to leave; the
+cause is given in the margin table below.
 
 =============================== ====================== ============================================== ======
-item                            limit                  run 09                                         state
+item                            limit                  run 11                                         state
 =============================== ====================== ============================================== ======
-port registers against the mean 47.05 / 50 / 100 ps    clk_core 28.1, clk_hst 11.3, clk_fab 6.2 ps    met
+port registers against the mean 47.05 / 50 / 100 ps    clk_core 31.3, clk_hst 11.8, clk_fab 6.1 ps    met
                                                        at SS
-clk_core insertion delay        at most 350 ps         341.2 ps                                       met
-skew outside the schedule       at most 80 ps          76.3 ps                                        met
-scheduled macro clock pins      within 15 ps of table  28 of 32 within, TX banks 4 and 5 16.4 to      open
-                                                       21.6 ps late
-data pin slew, SS               at most 0.32 ns        7 pins over, worst 0.3686 ns                   open
-clock pin slew, TT              at most 60 ps          7 pins over, worst 65.8 ps at a release-buffer open
-                                                       register
-static drop per rail            at most 3%             VDD 1.48%, VSS 1.62% (estimate)                met
+clk_core insertion delay        at most 350 ps         335.5 ps                                       met
+skew outside the schedule       at most 80 ps          72.5 ps                                        met
+scheduled macro clock pins      within 15 ps of table  32 of 32 within, -11.2 to +10.4 ps             met
+data pin slew, SS               at most 0.32 ns        0 pins over, worst 0.2821 ns                   met
+clock pin slew, TT              at most 60 ps          0 pins over, worst 38.2 ps                     met
+static drop per rail            at most 3%             VDD 1.48%, VSS 1.59% (estimate)                met
 DRC, LVS, routing               signoff's bars         pass                                           met
 scan shift                      every chain            16 chains, 14,373 flops, pass                  met
 timing models                   read back once         4 models read back, arcs within the budgets    met
@@ -52,16 +51,22 @@ Margins at each corner, with the endpoint of the worst hold path:
 ===== ====== ========== ======== ==================================================================
 mode  corner setup      hold     worst hold path
 ===== ====== ========== ======== ==================================================================
-func  SS     +13.6 ps   +27.6 ps ``tx.lookup.refresh[793]`` to ``tx.lookup.refresh[535]`` (SI)
-func  TT     +150.9 ps  +15.6 ps ``tx.lookup.refresh[793]`` to ``tx.lookup.refresh[535]`` (SI)
-func  FF     +219.2 ps  +5.8 ps  ``dma_in[516]`` to ``dma_north.data_out[516]``
-shift SS     +6,983 ps  +11.1 ps ``scan_in[8]`` to an undo-log register (SI)
-shift TT     +7,287 ps  +10.3 ps ``scan_in[8]`` to an undo-log register (SI)
-shift FF     +7,454 ps  +6.3 ps  ``rxf_data[142]`` to ``rx.flit_queue.flit_data_q[142]``
+func  SS     +10.6 ps   +26.8 ps ``tx.lookup.refresh[793]`` to ``tx.lookup.refresh[535]`` (SI)
+func  TT     +162.5 ps  +14.8 ps ``tx.lookup.refresh[793]`` to ``tx.lookup.refresh[535]`` (SI)
+func  FF     +234.1 ps  +2.3 ps  ``dma_in[559]`` to ``dma_north.data_out[559]``
+shift SS     +6,984 ps  +21.5 ps ``scan_in[7]`` to an undo-log register (SI)
+shift TT     +7,287 ps  +14.8 ps ``tx.lookup.refresh[793]`` to ``tx.lookup.refresh[535]`` (SI)
+shift FF     +7,452 ps  +8.5 ps  ``tx.pack.queue[6].entry_flit[171]`` to ``entry_flit[157]`` (SI)
 ===== ====== ========== ======== ==================================================================
 
-Output paths keep at least +56.9 ps of setup at SS (``txh_ready``), and
-+34.8 ps of hold in func (``txf_data[1]``) and +16.5 ps in shift
+The +2.3 ps at FF is on the north DMA inputs. The ECO of run 11 read the
+constraints before its extraction, so the port budgets took a clk_hst
+reference register that the extraction puts 9 ps after the mean, and the
+ECO judged these paths 9 ps better than signoff does. Commit ea684eb
+reads the extraction first; its effect is recorded in ``runs/``.
+
+Output paths keep at least +100.8 ps of setup at SS (``txh_ready``), and
++32.4 ps of hold in func (``txf_data[1]``) and +13.9 ps in shift
 (``ahb_hrdata[3]``) at FF.
 
 Clock arrival at the registers, from each clock pin, as the mean of early
@@ -71,16 +76,16 @@ latest). For clk_scan in shift only the mean was taken:
 ================== ========= ======================= ======================= =======================
 clock              registers SS                      TT                      FF
 ================== ========= ======================= ======================= =======================
-clk_core           13,123    293.4 (264.9 to 341.2)  217.7 (191.4 to 258.7)  176.1 (151.1 to 213.7)
-clk_hst            1,155     210.9 (202.0 to 222.2)  157.6 (149.2 to 170.1)  128.4 (120.3 to 142.0)
-clk_fab            101       151.1 (146.9 to 157.3)  110.1 (106.8 to 114.4)  87.3 (84.3 to 90.7)
-clk_scan, shift    14,379    348.0                   253.3                   201.4
-TX macros, func    16 pins   271.9 (258.3 to 285.0)  203.4 (193.1 to 215.8)  165.2 (156.9 to 179.8)
-RX macros, func    16 pins   226.7 (217.2 to 237.1)  166.7 (159.3 to 172.7)  134.0 (127.7 to 140.5)
+clk_core           13,123    296.0 (263.0 to 335.5)  219.8 (190.1 to 255.3)  177.9 (149.9 to 211.5)
+clk_hst            1,155     203.4 (196.0 to 215.2)  151.5 (144.1 to 164.2)  123.2 (114.7 to 137.0)
+clk_fab            101       151.8 (147.7 to 157.9)  110.6 (107.4 to 114.9)  87.7 (84.9 to 91.1)
+clk_scan, shift    14,379    352.0                   256.6                   204.5
+TX macros, func    16 pins   267.6 (254.8 to 276.4)  200.7 (193.8 to 213.6)  163.3 (157.1 to 177.9)
+RX macros, func    16 pins   229.5 (224.9 to 234.2)  169.1 (164.0 to 175.5)  135.8 (130.6 to 143.1)
 ================== ========= ======================= ======================= =======================
 
-Figures are in ps. The static drop leaves the parent 1.52% on VDD and 1.38%
-on VSS (10.6 and 9.7 mV of 0.7 V). Power over the full-rate workload is
+Figures are in ps. The static drop leaves the parent 1.52% on VDD and 1.41%
+on VSS (10.6 and 9.9 mV of 0.7 V). Power over the full-rate workload is
 149.9 mW at TT, with 1.5 mW counted for each context macro (an estimate).
 
 Pins
@@ -117,8 +122,8 @@ pin. The parent's registers on the far side of an interface must therefore
 see the clock at about the mean register arrival given above, which is the
 parent's own latency to our clock pin plus our insertion delay. Minimum
 delays are 0 ps, so data from the parent must not change before that mean
-arrival. The thinnest hold margins of the block are port paths
-(``dma_in`` in func and ``rxf_data`` in shift, both at FF).
+arrival. The thinnest hold margin of the block is a port path, ``dma_in``
+in func at FF, in runs 09 and 11.
 
 =============== ========================================= ======== ========== ===========
 interface       ports                                     clock    input max  output max
@@ -221,7 +226,7 @@ chains                     domain   flops inverts
 15                         clk_fab  99    yes
 ========================== ======== ===== =======
 
-The chain lengths and parities are those of run 09. A later stitch can
+The chain lengths and parities are those of run 11. A later stitch can
 share the flops out differently.
 
 Resets

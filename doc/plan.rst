@@ -529,6 +529,10 @@ and without it. ``make clock-schedule`` writes the table and holds the
 routed tree to it at the slow corner, with signoff's extraction: clk_core
 insertion delay at most 350 ps, skew at most 80 ps among the registers, no
 offset beyond 120 ps, and every scheduled pin within 15 ps of its target.
+The stage aims every macro within 5 ps of its target at the placement
+estimate. Routing then moved the macros by -8.3 to +6.9 ps against the
+registers in run 11, with no relation to the length of their tap wires, and
+every scheduled pin ended within 11.2 ps of its target.
 The table of the last recorded run is kept in ``runs/skew_schedule.csv``.
 
 Timing repair
@@ -575,7 +579,11 @@ net, but the port budgets count from the register nearest the mean clock
 arrival, and signoff picks that register one corner at a time while the ECO
 has both corners loaded. On the same wires signoff read shift hold at FF on
 the input ports 2.1 ps below the ECO's own figure (+3.8 ps against +5.85
-ps). Cells that the repair leaves
+ps). The register is also chosen when the SDC is read, so the ECO reads
+its constraints only after its extraction: in run 11 it read them before,
+took for clk_hst a register that the extraction puts 9 ps after the mean,
+and left hold at FF into the north DMA inputs at +2.3 ps at signoff.
+Cells that the repair leaves
 unchanged are locked while the new ones are legalized, and the global route
 of the changed nets is updated. The last session then removes every signal
 wire and routes the block again from the guides, because the detailed

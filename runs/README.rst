@@ -22,6 +22,7 @@ run stage reached               commit  WNS   TNS    hold  overflow DRC    cells
 08  routed, ECO, signoff        de232e4 +1.0  0      +3.8  0        0      56,645 9,441
 09  clean make signoff, ECO     54e3664 +13.6 0      +5.8  0        0      57,155 9,486
 10  routed, stopped in the ECO  5891804 n/r   n/r    n/r   0        n/r    n/r    n/r
+11  clean make signoff, PASS    65558e9 +10.6 0      +2.3  0        0      57,213 9,513
 === =========================== ======= ===== ====== ===== ======== ====== ====== =====
 
 Records:
@@ -37,5 +38,6 @@ Records:
 - `09_clean_signoff.rst`: ``make signoff`` from a clean checkout, the run of release 1.0
 - `10_leaf_loads.rst`: the split of clock leaves with dummy loads, routed but stopped in the ECO
 - `12_release_1_0.rst`: release 1.0, what went into it and its verdict
+- `13_clean_signoff.rst`: ``make signoff`` from a clean checkout with SIGNOFF PASS (run 11), and the ECO's order of reading
 - `skew_schedule.csv`: the skew schedule of the last recorded run, written by ``make schedule-table``
 - `11_view_readback.rst`: the hand-off views of run 08 read back into a fresh session

@@ -14,21 +14,22 @@ The block is one flat level, `hce`, in ASAP7 at 1.0625 GHz.
 
 ![Routed block: TX lane north (red), RX lane south (blue), CSR (green), DMA stages (purple), other logic and repair buffers (grey), context macros (dark), routed clock nets (black)](runs/pictures/routed.png)
 
-The design is not signed off. Release 1.0 is the flow of run 09, a
-`make signoff` from a clean checkout of commit 54e3664 (RTL frozen at
-cf61995) to GDS, the ECO, the hand-off views and the project's checks, in
-160 minutes. `signoff run` gives SIGNOFF OPEN: 26 checks pass, every setup
-and hold row is met with at least 5.8 ps, and clocks (7 clock pins at up to
-65.8 ps of slew at TT, limit 60 ps) and electrical (7 data pins at up to
-0.3686 ns at SS, limit 0.32 ns) are open. The project's skew schedule check
-fails on the macro clock pins of TX banks 4 and 5 (16.4 to 21.6 ps late,
-limit 15 ps). The fixes for both slew misses are committed (bc986c1,
-5891804). Run 10 routed them but was stopped in the ECO, so they have no
-signoff yet.
+The design is signed off by run 11: `make signoff` from a clean checkout
+of commit 65558e9 (RTL frozen at cf61995), with an empty build folder, to
+GDS, the ECO, `signoff run signoff/hce.toml --record`, the hand-off views
+and the project's checks, in 166 minutes. `signoff run` gives SIGNOFF PASS
+(28 checks pass, six have nothing to judge), and every project check
+passes, among them the skew schedule (all 32 macro clock pins within
+11.2 ps of their table arrival). Before the signoff step the checkout was
+moved to commit ccecfdd, which only empties the pending list. The thinnest
+margin is hold at FF into the north DMA input registers, +2.3 ps, under
+the 5 ps that the flow aims to keep; commit ea684eb changes the ECO for it
+and was run only on run 11's routed block (`runs/13_clean_signoff.rst`).
+Release 1.0 (tag `v1.0`) is the earlier run 09, which is not signed off.
 
 ## Targets
 
-Figures are from run 09 (commit 54e3664). Slack is at signoff's
+Figures are from run 11 (commit 65558e9). Slack is at signoff's
 extraction, with 5% OCV and the specification's uncertainty. Paths through
 the context macros, power and drop are estimates, because the macros have a
 typical view only.
@@ -38,24 +39,24 @@ typical view only.
 | throughput, TX | 1,000 headers per 1,000 cycles | 1000 | bench `test=workload` |
 | throughput, RX | 1,000 headers per 1,000 cycles | 1000 | bench `test=workload` |
 | TX latency without back-pressure | at most 8 cycles | 4 lone, 7 in a burst of four | bench `test=latency` |
-| setup at SS, func | slack at least 0 | +13.6 ps (TX context read, bank 7) | run 09, signoff |
-| hold at SS and FF, func | slack at least 0 | SS +27.6 ps, FF +5.8 ps | run 09, signoff |
-| hold in shift | slack at least 0 | SS +11.1 ps, TT +10.3 ps, FF +6.3 ps | run 09, signoff |
-| port budgets | west 380, east 425, DMA 470, AHB 1000 ps | in the SDC; clk_core port registers within 28.1 ps of the mean at SS, against 47.05 ps | run 09, signoff |
-| clk_core insertion | at most 350 ps | 341.2 ps | run 09, `make clock-schedule` |
-| skew outside the schedule | at most 80 ps | 76.3 ps (264.9 to 341.2 ps) | run 09, `make clock-schedule` |
-| scheduled offsets | at most 120 ps, routed arrival within 15 ps | 30 and 70 ps; 28 of 32 pins within 15 ps, TX banks 4 and 5 16.4 to 21.6 ps late | run 09, `make clock-schedule` |
-| hold buffers | at most 10% of standard-cell area | 3.03% (3,944 cells, 287.5 um2) | run 09, `make targets` |
-| SLVT cells | at most 25% | 0% (SLVT is not in the libraries used) | run 09, `make targets` |
+| setup at SS, func | slack at least 0 | +10.6 ps (TX context read, bank 7) | run 11, signoff |
+| hold at SS and FF, func | slack at least 0 | SS +26.8 ps, FF +2.3 ps (north DMA input) | run 11, signoff |
+| hold in shift | slack at least 0 | SS +21.5 ps, TT +14.8 ps, FF +8.5 ps | run 11, signoff |
+| port budgets | west 380, east 425, DMA 470, AHB 1000 ps | in the SDC; clk_core port registers within 31.3 ps of the mean at SS, against 47.05 ps | run 11, signoff |
+| clk_core insertion | at most 350 ps | 335.5 ps | run 11, `make clock-schedule` |
+| skew outside the schedule | at most 80 ps | 72.5 ps (263.0 to 335.5 ps) | run 11, `make clock-schedule` |
+| scheduled offsets | at most 120 ps, routed arrival within 15 ps | 30 and 70 ps; 32 of 32 pins within 15 ps, -11.2 to +10.4 ps | run 11, `make clock-schedule` |
+| hold buffers | at most 10% of standard-cell area | 2.94% (3,838 cells, 279.8 um2) | run 11, `make targets` |
+| SLVT cells | at most 25% | 0% (SLVT is not in the libraries used) | run 11, `make targets` |
 | starting utilization | 52% | 52.2% | run 06, `make check-floorplan` |
-| outline | about 1.3:1, wider than tall; die at most 26,000 um2 | core 177.984 x 138.240 um (die 182.304 x 142.560 um, 25,989 um2), 1.288 | run 09, `make targets`, signoff |
-| static IR drop | at most 3% per rail | VDD 1.48%, VSS 1.62% | run 09, signoff and `make targets` |
-| DRC | no class beyond a stock block's | none beyond the stock classes | run 09, signoff |
-| slew | 0.32 ns on data, 60 ps on clock pins at TT | 7 data pins up to 0.3686 ns (SS), 7 clock pins up to 65.8 ps (TT) | run 09, signoff |
-| size | about 50,000 instances and 16 macros | 47,544 cells synthesized, 57,155 standard cells routed, 16 macros | run 09 |
-| scan shift | every chain returns its pattern | 16 chains, 14,373 flops, pass | run 09, `make scan-shift` |
-| timing models | read back, arcs within the budgets | 4 models pass | run 09, `make check-views` |
-| design, bench, mutants, coverage | signoff bars | pass; mutants 29 of 30 and 20 of 20, lines 100%, branches 99.5% | run 09, signoff |
+| outline | about 1.3:1, wider than tall; die at most 26,000 um2 | core 177.984 x 138.240 um (die 182.304 x 142.560 um, 25,989 um2), 1.288 | run 11, `make targets`, signoff |
+| static IR drop | at most 3% per rail | VDD 1.48%, VSS 1.59% | run 11, signoff and `make targets` |
+| DRC | no class beyond a stock block's | none beyond the stock classes | run 11, signoff |
+| slew | 0.32 ns on data, 60 ps on clock pins at TT | data 0.2821 ns at worst (SS), clock pins 38.2 ps at worst (TT) | run 11, signoff |
+| size | about 50,000 instances and 16 macros | 47,544 cells synthesized, 57,213 standard cells routed, 16 macros | run 11 |
+| scan shift | every chain returns its pattern | 16 chains, 14,373 flops, pass | run 11, `make scan-shift` |
+| timing models | read back, arcs within the budgets | 4 models pass | run 11, `make check-views` |
+| design, bench, mutants, coverage | signoff bars | pass; mutants 29 of 30 and 20 of 20, lines 100%, branches 99.5% | run 11, signoff |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -97,9 +98,11 @@ outside the checkout.
 
 ## Open items
 
-- The misses of run 09 in `signoff/pending`: slew at 7 data pins at SS,
-  slew at 7 clock pins at TT, and the macro clock pins of TX banks 4 and 5
-  against the skew schedule. Their causes are in `runs/09_clean_signoff.rst`.
+- Nothing is in `signoff/pending`. Hold at FF into the north DMA input
+  registers is +2.3 ps at signoff in run 11, under the 5 ps that the ECO
+  aims to leave, because that ECO read its constraints before its
+  extraction. The fix (commit ea684eb) has been run only on run 11's routed
+  block, not from a clean checkout.
 - One mutant survives (the undo-log reservation bit in unpack). The release
   buffer's reservation is never below the undo log's, so no test can show
   it.
