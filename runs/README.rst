@@ -39,5 +39,6 @@ Records:
 - `10_leaf_loads.rst`: the split of clock leaves with dummy loads, routed but stopped in the ECO
 - `12_release_1_0.rst`: release 1.0, what went into it and its verdict
 - `13_clean_signoff.rst`: ``make signoff`` from a clean checkout with SIGNOFF PASS (run 11), and the ECO's order of reading
+- `14_release_1_1.rst`: release 1.1, run 11's design, and its ``signoff run --release`` verdict
 - `skew_schedule.csv`: the skew schedule of the last recorded run, written by ``make schedule-table``
 - `11_view_readback.rst`: the hand-off views of run 08 read back into a fresh session
