@@ -25,9 +25,10 @@ moved to commit ccecfdd, which only empties the pending list. The thinnest
 margin is hold at FF into the north DMA input registers, +2.3 ps, under
 the 5 ps that the flow aims to keep; commit ea684eb changes the ECO for it
 and was run only on run 11's routed block (`runs/13_clean_signoff.rst`).
-Release 1.1 (tag `v1.1`) is run 11's design, and `signoff run --release`
-on it gives SIGNOFF PASS (`runs/14_release_1_1.rst`). Release 1.0 (tag
-`v1.0`) is the earlier run 09, which is not signed off.
+Release 1.1 (tag `v1.1`, commit ccecfdd) is run 11's design, and
+`signoff run --release` on it gives SIGNOFF PASS
+(`runs/14_release_1_1.rst`). Release 1.0 (tag `v1.0`, commit 5498ca2) is
+the earlier run 09, which is not signed off.
 
 ## Targets
 
