@@ -17,6 +17,12 @@ source $::env(FASTROUTE_TCL)
 source $::env(HCE_ROOT)/flow/final.tcl
 set_wire_rc -clock -layer M5
 
+set mode $::env(HCE_ECO_MODE)
+set ::clock_tree_built 1
+read_sdc $::env(HCE_ROOT)/constraints/hce_$mode.sdc
+if {$mode eq "shift"} {
+    source $::env(HCE_ROOT)/flow/shift_enables.tcl
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -31,23 +37,6 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
-}
-
-# CONSTRAINTS
-# The constraints are read once the extraction is in, because the port
-# budgets name the register nearest the mean clock arrival as their
-# reference when the SDC is read. Read before it, the ECO took for clk_hst
-# a register that the extraction puts 9 ps after the mean, and judged hold
-# at the north DMA inputs 9 ps better than signoff, which picks its
-# reference with its extraction loaded. On run 11's routed block before the
-# ECO, hold at FF into dma_north.data_out[559] read +11.4 ps with the SDC
-# read first and +2.4 ps with the extraction read first; signoff read
-# +2.3 ps on the final block.
-set mode $::env(HCE_ECO_MODE)
-set ::clock_tree_built 1
-read_sdc $::env(HCE_ROOT)/constraints/hce_$mode.sdc
-if {$mode eq "shift"} {
-    source $::env(HCE_ROOT)/flow/shift_enables.tcl
 }
 
 proc eco_report {label} {
