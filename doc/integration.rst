@@ -59,11 +59,13 @@ shift TT     +7,287 ps  +14.8 ps ``tx.lookup.refresh[793]`` to ``tx.lookup.refre
 shift FF     +7,452 ps  +8.5 ps  ``tx.pack.queue[6].entry_flit[171]`` to ``entry_flit[157]`` (SI)
 ===== ====== ========== ======== ==================================================================
 
-The +2.3 ps at FF is on the north DMA inputs. The ECO of run 11 read the
+The +2.3 ps at FF is on the north DMA inputs. The ECO reads its
 constraints before its extraction, so the port budgets took a clk_hst
 reference register that the extraction puts 9 ps after the mean, and the
-ECO judged these paths 9 ps better than signoff does. Commit ea684eb
-reads the extraction first; its effect is recorded in ``runs/``.
+ECO judged these paths 9 ps better than signoff does. A parent that holds
+``dma_in`` later than the budget's minimum of 0 ps after the mean arrival
+has more margin here; one that times the block flat should look at these
+paths first.
 
 Output paths keep at least +100.8 ps of setup at SS (``txh_ready``), and
 +32.4 ps of hold in func (``txf_data[1]``) and +13.9 ps in shift

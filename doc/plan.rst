@@ -579,10 +579,17 @@ net, but the port budgets count from the register nearest the mean clock
 arrival, and signoff picks that register one corner at a time while the ECO
 has both corners loaded. On the same wires signoff read shift hold at FF on
 the input ports 2.1 ps below the ECO's own figure (+3.8 ps against +5.85
-ps). The register is also chosen when the SDC is read, so the ECO reads
-its constraints only after its extraction: in run 11 it read them before,
-took for clk_hst a register that the extraction puts 9 ps after the mean,
-and left hold at FF into the north DMA inputs at +2.3 ps at signoff.
+ps). The register is also chosen when the SDC is read, and each ECO
+session reads its constraints before its extraction. In run 11 the
+functional session so took for clk_hst a register that the extraction puts
+9 ps after the mean, and hold at FF into the north DMA inputs ended at
++2.3 ps at signoff, under the 5 ps that the block should keep. Reading the
+extraction first (run 12, on run 11's routed block) raised that hold to
++7.1 ps, but the shift session then repaired 565 hold endpoints with 608
+buffers, against 117 buffers in run 11. One of them put 45 ps at the
+``rxh_ready`` input, and setup at SS failed by 4.5 ps there, because the
+shift session does not see functional setup. The ECO therefore keeps its
+order, and the 5 ps margin is not met at those inputs.
 Cells that the repair leaves
 unchanged are locked while the new ones are legalized, and the global route
 of the changed nets is updated. The last session then removes every signal

@@ -151,3 +151,46 @@ corners loaded, as in the ECO, read the path at +11.4 ps with the SDC read
 first and +2.4 ps with the extraction read first; signoff read +2.3 ps on
 the final block. Commit ea684eb makes the ECO read its extraction before its
 constraints.
+
+Run 12: the ECO with its extraction read first
+----------------------------------------------
+
+Commit ea684eb moved the ECO's ``read_sdc`` after its extraction in both
+sessions. It was run on a copy of run 11's build folder, so that only the
+ECO, the final database, the hand-off views, signoff and the project's
+checks ran again; it is not a clean run.
+
+The functional session now read hold at FF at +2.44 ps before its repair,
+as signoff does, and inserted 216 hold buffers (run 11: 168). The shift
+session, whose clk_scan reference register changed too, found 565 hold
+endpoints below its margin and inserted 608 hold buffers (run 11: 117).
+Signoff gave SIGNOFF FAIL, 27 passed, with slack failed:
+
+::
+
+    fail setup/func/SS: -0.0045 ns (at least 0), rxh_ready to rx.release_buffer.rxh_data[62]$_DFFE_PP_/D; 2 of 30072 endpoints miss
+
+===== ====== ========= ======== =================
+mode  corner setup     hold     run 11 (setup, hold)
+===== ====== ========= ======== =================
+func  SS     -4.5 ps   +27.0 ps +10.6, +26.8
+func  TT     +149.2    +15.0    +162.5, +14.8
+func  FF     +226.3    +7.1     +234.1, +2.3
+shift SS     +6,979    +27.0    +6,984, +21.5
+shift TT     +7,283    +15.0    +7,287, +14.8
+shift FF     +7,449    +7.1     +7,452, +8.5
+===== ====== ========= ======== =================
+
+The failing path starts with a 45 ps hold buffer (``hold15521``) at the
+``rxh_ready`` input, ahead of the port's input buffer. The shift session
+times only the shift constraints, in which every input is held against
+clk_scan, so it does not see the functional setup that such a buffer
+costs. Hold at FF into the north DMA inputs rose to +7.1 ps, as intended.
+Hold buffers grew to 3.34% of standard-cell area (4,377 cells), the skew
+schedule still passed (insertion 336.4 ps, skew 73.8 ps, 32 of 32 pins),
+and the four timing models read back.
+
+Commit 409dfcd reverts ea684eb, so the flow is again that of run 11. A
+fix needs the shift session to keep its hold buffers off the paths that
+functional setup needs, for example by repairing hold in shift with the
+functional setup in view; none was tried.

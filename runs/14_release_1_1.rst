@@ -38,8 +38,8 @@ Margins that integration should know, from ``runs/13_clean_signoff.rst``:
 
 - hold at FF into the north DMA input registers is +2.3 ps, under the 5 ps
   that the flow aims to keep, because the ECO read its constraints before
-  its extraction. The change to the ECO (commit ea684eb) comes after the
-  tag and is not part of this release;
+  its extraction. A change to the ECO for it (run 12) broke setup
+  elsewhere and was reverted, so the release keeps this margin;
 - setup at SS is +10.6 ps (TX context read, bank 7), and shift hold at FF
   +8.5 ps.
 

@@ -23,6 +23,7 @@ run stage reached               commit  WNS   TNS    hold  overflow DRC    cells
 09  clean make signoff, ECO     54e3664 +13.6 0      +5.8  0        0      57,155 9,486
 10  routed, stopped in the ECO  5891804 n/r   n/r    n/r   0        n/r    n/r    n/r
 11  clean make signoff, PASS    65558e9 +10.6 0      +2.3  0        0      57,213 9,513
+12  ECO on run 11, signoff      ea684eb -4.5  -5.4   +7.1  n/r      0      57,752 9,552
 === =========================== ======= ===== ====== ===== ======== ====== ====== =====
 
 Records:
@@ -38,7 +39,7 @@ Records:
 - `09_clean_signoff.rst`: ``make signoff`` from a clean checkout, the run of release 1.0
 - `10_leaf_loads.rst`: the split of clock leaves with dummy loads, routed but stopped in the ECO
 - `12_release_1_0.rst`: release 1.0, what went into it and its verdict
-- `13_clean_signoff.rst`: ``make signoff`` from a clean checkout with SIGNOFF PASS (run 11), and the ECO's order of reading
+- `13_clean_signoff.rst`: ``make signoff`` from a clean checkout with SIGNOFF PASS (run 11), and the ECO with its extraction read first (run 12)
 - `14_release_1_1.rst`: release 1.1, run 11's design, and its ``signoff run --release`` verdict
 - `skew_schedule.csv`: the skew schedule of the last recorded run, written by ``make schedule-table``
 - `11_view_readback.rst`: the hand-off views of run 08 read back into a fresh session

@@ -23,8 +23,9 @@ passes, among them the skew schedule (all 32 macro clock pins within
 11.2 ps of their table arrival). Before the signoff step the checkout was
 moved to commit ccecfdd, which only empties the pending list. The thinnest
 margin is hold at FF into the north DMA input registers, +2.3 ps, under
-the 5 ps that the flow aims to keep; commit ea684eb changes the ECO for it
-and was run only on run 11's routed block (`runs/13_clean_signoff.rst`).
+the 5 ps that the flow aims to keep. A change to the ECO that raised it to
++7.1 ps on run 11's routed block broke setup at SS elsewhere (run 12) and
+was reverted (`runs/13_clean_signoff.rst`).
 Release 1.1 (tag `v1.1`, commit ccecfdd) is run 11's design, and
 `signoff run --release` on it gives SIGNOFF PASS
 (`runs/14_release_1_1.rst`). Release 1.0 (tag `v1.0`, commit 5498ca2) is
@@ -103,9 +104,12 @@ outside the checkout.
 
 - Nothing is in `signoff/pending`. Hold at FF into the north DMA input
   registers is +2.3 ps at signoff in run 11, under the 5 ps that the ECO
-  aims to leave, because that ECO read its constraints before its
-  extraction. The fix (commit ea684eb) has been run only on run 11's routed
-  block, not from a clean checkout.
+  aims to leave, because the ECO reads its constraints before its
+  extraction and so takes another reference register for the DMA budget
+  than signoff. Reading the extraction first (run 12) fixed that hold but
+  let the shift session's hold repair break functional setup at the
+  `rxh_ready` input by 4.5 ps, so it was reverted. The shift session needs
+  to keep its hold buffers off paths that functional setup needs first.
 - One mutant survives (the undo-log reservation bit in unpack). The release
   buffer's reservation is never below the undo log's, so no test can show
   it.
