@@ -87,8 +87,27 @@ RX macros, func    16 pins   229.5 (224.9 to 234.2)  169.1 (164.0 to 175.5)  135
 ================== ========= ======================= ======================= =======================
 
 Figures are in ps. The static drop leaves the parent 1.52% on VDD and 1.41%
-on VSS (10.6 and 9.9 mV of 0.7 V). Power over the full-rate workload is
-149.9 mW at TT, with 1.5 mW counted for each context macro (an estimate).
+on VSS (10.6 and 9.9 mV of 0.7 V).
+
+Power over the full-rate workload is 149.9 mW at TT in run 11, by signoff's
+groups. The macro group holds the macro model's own power (5.86 mW a macro
+from its typical view, mostly internal) and, on top of it, the 1.5 mW a
+macro that the specification counts. The static drop above is computed
+with that sum, 7.37 mW a macro, so it is more than the specification's
+1.5 mW a macro alone. The parent should take the two supplies' currents
+separately:
+
+====================== ========== =============== ==========================================
+group                  power (mW) current (mA)    holds
+====================== ========== =============== ==========================================
+standard cells         32.2       46.0            clock 8.4, sequential 11.7, combinational 12.0
+context macros         117.7      168.2           model 93.7, counted 24.0 (16 x 1.5)
+total                  149.9      214.2
+====================== ========== =============== ==========================================
+
+Currents are at the 0.7 V supply. By kind, internal power is 110.1 mW,
+switching 13.7 mW and leakage 2.1 mW, which with the 24.0 mW counted for
+the macros make the total. The macro figures are estimates.
 
 Pins
 ----
@@ -306,7 +325,8 @@ following figures rest on that view and are estimates:
   context loop, from a macro's read data) and the read paths that the skew
   schedule serves;
 * hold at the macro inputs;
-* power and the static drop, which count 1.5 mW for each macro.
+* power and the static drop, which count the macro model's own power and
+  1.5 mW on top of it for each macro.
 
 Boundary timing does not rest on it. No port path passes a macro, so the
 timing models hold no macro arc. The GDS holds the macros as empty cells,

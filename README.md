@@ -54,7 +54,8 @@ typical view only.
 | SLVT cells | at most 25% | 0% (SLVT is not in the libraries used) | run 11, `make targets` |
 | starting utilization | 52% | 52.2% | run 06, `make check-floorplan` |
 | outline | about 1.3:1, wider than tall; die at most 26,000 um2 | core 177.984 x 138.240 um (die 182.304 x 142.560 um, 25,989 um2), 1.288 | run 11, `make targets`, signoff |
-| static IR drop | at most 3% per rail | VDD 1.48%, VSS 1.59% | run 11, signoff and `make targets` |
+| static IR drop | at most 3% per rail, counting 1.5 mW per macro | VDD 1.48%, VSS 1.59%, with 7.37 mW per macro (its model's 5.86 mW and the 1.5 mW on top) | run 11, signoff and `make targets` |
+| power at TT, full-rate workload | none | 149.9 mW: standard cells 32.2 mW (46.0 mA at 0.7 V), macros 117.7 mW (168.2 mA) | run 11, signoff |
 | DRC | no class beyond a stock block's | none beyond the stock classes | run 11, signoff |
 | slew | 0.32 ns on data, 60 ps on clock pins at TT | data 0.2821 ns at worst (SS), clock pins 38.2 ps at worst (TT) | run 11, signoff |
 | size | about 50,000 instances and 16 macros | 47,544 cells synthesized, 57,213 standard cells routed, 16 macros | run 11 |
