@@ -41,7 +41,7 @@ synth:
 # The SDC is copied here rather than in synthesis, so a constraint change
 # does not rerun Yosys.
 FLOORPLAN_INPUTS = $(BUILD)/synth.v constraints/hce_func.sdc flow/floorplan.mk \
-                   flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+                   flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/spares.tcl
 
 floorplan: synth
 	@$(STAGE) --name floorplan --stamp $(STAMPS)/floorplan.sha256 \
@@ -144,9 +144,10 @@ handoff: final
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@$(STAGE) --name handoff --stamp $(STAMPS)/handoff.sha256 \
 	    --inputs $(STAMPS)/final.sha256 flow/handoff.tcl flow/shift_enables.tcl scripts/handoff_sdc.tcl \
-	             constraints/hce_func.sdc constraints/hce_shift.sdc \
+	             scripts/spare_map.py constraints/hce_func.sdc constraints/hce_shift.sdc \
 	    --outputs $(HANDOFF)/hce.gds $(HANDOFF)/hce.lef $(HANDOFF)/hce.v $(HANDOFF)/hce.spef \
 	              $(HANDOFF)/hce_func.sdc $(HANDOFF)/hce_shift.sdc $(HANDOFF)/hce_reference_arrival.csv $(HANDOFF_LIBS) \
+	              $(HANDOFF)/hce_spares.csv \
 	    -- $(SHELL) -c 'set -e; \
 	        for mode in $(HANDOFF_MODES); do \
 	            $(HANDOFF_SDC) RUN_LOG_NAME_STEM=7_sdc_$$mode; \
@@ -157,7 +158,8 @@ handoff: final
 	        for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	            cat $(HANDOFF_WORK)/$${mode}_$${corner}_arrival.csv >> $(HANDOFF)/hce_reference_arrival.csv; \
 	        done; done; \
-	        cp $(BUILD)/final.gds $(HANDOFF)/hce.gds; cp $(RESULTS)/6_final.spef $(HANDOFF)/hce.spef'
+	        cp $(BUILD)/final.gds $(HANDOFF)/hce.gds; cp $(RESULTS)/6_final.spef $(HANDOFF)/hce.spef; \
+	        openroad -python -no_splash -exit scripts/spare_map.py --odb $(BUILD)/final.odb --out $(HANDOFF)/hce_spares.csv'
 
 # HAND-OFF READ-BACK
 # Each timing model is read with the abstract and a wrapper around the

@@ -332,6 +332,36 @@ Boundary timing does not rest on it. No port path passes a macro, so the
 timing models hold no macro arc. The GDS holds the macros as empty cells,
 and signoff's DRC and LVS took them as black boxes with their LEF pins.
 
+Spare cells
+-----------
+
+The block holds 41 islands of spare cells for a functional fix made in
+metal only. Each island has two inverters, a buffer, NAND2, NOR2, AO22,
+OA22 and XOR2 gates, two SDFH flops and an ICG clock gate, all tied low by
+two TIELO cells of the island, with their outputs open. The cells are
+FIXED, named ``spare_<island>_<kind>``, and no row site is more than
+20.1 um from an island centre. ``hce_spares.csv`` in the hand-off lists
+every cell with its island, island centre, master, location and state,
+which is ``free`` while all its inputs still hang on its island's ties.
+
+We make a metal-only fix on a copy of the final database:
+
+* Pick the nearest island with free cells of the kinds needed, from the map.
+* Clear dont_touch on those cells and on the island's ``_low_logic`` net,
+  since the database refuses to disconnect a dont_touch cell (ODB-0370).
+  The flops and the clock gate carry none.
+* Disconnect the spare inputs from the tie net and connect the spares into
+  the changed nets. Move no cell and add none, and leave the ties in place.
+* Start an incremental global route, destroy the wires of every touched net,
+  end the incremental route and run the detailed router, which then routes
+  only the nets that have guides.
+* Check that no cell moved and that the base layers are unchanged, time the
+  result in both modes, and write the map again, which marks the spares used.
+
+A spare flop or clock gate that takes a clock is hung on the nearest leaf
+buffer of its tree, and its arrival is then checked against the skew limit,
+since the tree is not built again.
+
 Hand-off views
 --------------
 
@@ -352,6 +382,7 @@ file                                           view
 ``hce_func_slow.lib``, ``hce_func_fast.lib``   timing models of the functional mode, slow and fast corner
 ``hce_shift_slow.lib``, ``hce_shift_fast.lib`` timing models of the shift mode, slow and fast corner
 ``hce.spef``                                   parasitics of the final database
+``hce_spares.csv``                             spare cells by island: name, master, location, free or used
 ``skew_schedule.csv``                          one row per scheduled clock pin: offset, target and routed
                                                arrival at SS, and the read path that it serves
 ============================================== =============================================================

@@ -432,6 +432,57 @@ wide, and pairs stand 10 um apart, so a lane's row is about 129 um of the
 177.6 um core. The halo around each macro is 1.0 um in x and 1.08 um (four
 rows) in y. The die adds a 2.16 um margin on each side.
 
+Spare cells
+~~~~~~~~~~~
+
+We place islands of spare cells in the floorplan, so that a functional
+fix found late can be made in metal only, with every base layer kept. Each
+island holds the cells below, at the smallest drive that the flow allows,
+and all of them stand FIXED in three rows of 2.6 um:
+
+============== ============================ ====================================================
+kind           cell                         use in a fix
+============== ============================ ====================================================
+inverter (2)   INVx1_ASAP7_75t_R            polarity change, or a buffer as a pair
+buffer         BUFx2_ASAP7_75t_R            a repeater or a delay
+nand, nor      NAND2x1, NOR2x1 (RVT)        a missing term or gate condition
+and_or, or_and AO22x1, OA22x2 (RVT)         a two-way select or a masked condition
+xor            XOR2x2_ASAP7_75t_R           a compare or parity bit
+flop (2)       SDFHx1_ASAP7_75t_L           an added register, the cell of the scan flops
+clock_gate     ICGx2_ASAP7_75t_L            a gated register group, the cell of every clock gate
+tie (2)        TIELOx1_ASAP7_75t_L          one for the gates, one for the flops and clock gate
+============== ============================ ====================================================
+
+Every input is tied low, so the flops' and the clock gate's clocks are
+inactive and their scan and enable pins are off, and every output is open.
+The spare flops are on no scan chain. The gates, both ties and the gates'
+tie net are dont_touch, so that buffer removal and repair leave them alone. The flops
+and the clock gate are not, because the tree builder and the clock script
+refuse to reconnect or swap a dont_touch cell. They cannot be resized
+either, since SDF* and ICG* are dont-use cells of the flow.
+
+We size the pattern by count rather than by reach:
+
+* About 1% of some 50,000 cells is 500 cells, or 38 islands of 13.
+* Five rows of islands at 138.24 / 5 = 27.65 um put the middle row on the
+  lane boundary, and nine columns at 177.98 / 9 = 19.78 um give 27 islands
+  in the three rows that cross no macro.
+* In the two macro rows a grid point moves to the nearest free footprint
+  within half a pitch. That leaves seven a row, at both ends and in the
+  three gaps between pairs, so 41 islands and 533 cells (76.5 um2) in all.
+* Without macros the farthest site on such a grid is
+  sqrt(9.89^2 + 13.82^2) = 17.0 um from an island centre. The floorplan
+  measures the real figure over every row, 20.1 um, and stops above
+  30 um. The 30 um rule alone would allow a pitch of 42 um and 20 islands.
+
+Islands keep out of the macro halos and of the pin channel in front of each
+macro's pin edge, which carries the macro pin wires and their hold buffers.
+They also keep out of the two DMA stage bands. In run 11 the stages put 13
+to 28 flops a row between y 64.3 and 70.7 um and between y 79.4 and
+86.4 um, and at most 11 a row in the 6.48 um just above the lane boundary
+(71.3 um), so the middle row of islands stands in that strip. The
+utilization target counts the logic and macros without the spares.
+
 Scan
 ----
 

@@ -18,6 +18,15 @@ export MACRO_PLACEMENT_TCL = $(HCE_ROOT)/flow/macros.tcl
 # POWER GRID
 export PDN_TCL = $(HCE_ROOT)/flow/pdn.tcl
 
+# SPARE CELLS
+# The islands are fixed once the taps stand, and global placement puts
+# the logic around them.
+export HCE_SPARE_COLUMNS = 9
+export HCE_SPARE_ROWS    = 5
+export HCE_SPARE_STRIP   = 6.48
+export HCE_SPARE_REACH   = 30
+export POST_PDN_TCL      = $(HCE_ROOT)/flow/spares.tcl
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

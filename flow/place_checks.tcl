@@ -32,9 +32,21 @@ foreach query $queries {
 }
 
 # UNCONSTRAINED ENDPOINTS
+# Spare flops have their clocks tied low, so their clock pins are the only
+# unclocked register pins allowed. Every other line is a finding.
 check_setup -verbose > $reports/place_check_setup.rpt
-if {[file size $reports/place_check_setup.rpt] > 0} {
-    lappend failures "check_setup: see $reports/place_check_setup.rpt"
+set channel [open $reports/place_check_setup.rpt]
+set findings {}
+foreach line [split [read $channel] \n] {
+    if {$line eq "" || [regexp {unclocked register/latch pins\.$} $line]
+        || [regexp {^\s*spare_\d+_flop_\d+/CLK$} $line]} {
+        continue
+    }
+    lappend findings $line
+}
+close $channel
+if {[llength $findings]} {
+    lappend failures "check_setup: [llength $findings] findings, see $reports/place_check_setup.rpt"
 }
 
 # MACROS

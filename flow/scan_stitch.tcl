@@ -134,9 +134,11 @@ proc serpentine {insts} {
 }
 
 # SCAN FLOPS BY CLOCK DOMAIN
+# Spare flops stay out of every chain, with their clock and scan pins tied
+# low by the floorplan.
 set domains {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set roots [clock_roots [$inst findITerm CLK] $functional_clocks]

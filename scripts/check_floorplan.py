@@ -1,12 +1,18 @@
 import argparse
+import math
 import sys
 
+import numpy
 import odb
 
 UTILIZATION_TOLERANCE = 1.0      # percentage points
 ASPECT_TOLERANCE = 0.05          # relative
 SIDE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}, "south": {"M5", "M7"}}
 FUNCTIONAL_CLOCKS = {"clk_core", "clk_fab", "clk_hst"}
+SPARE_REACH = 30.0               # um from any row site to an island centre
+SPARE_KINDS = {"inverter_0", "inverter_1", "buffer", "nand", "nor", "and_or", "or_and", "xor",
+               "flop_0", "flop_1", "clock_gate", "tie_logic", "tie_registers"}
+SPARE_FREE_KINDS = {"flop_0", "flop_1", "clock_gate"}
 
 clock_cache = {}
 
@@ -55,13 +61,23 @@ def side_of(block, box):
     return "inside"
 
 
+def is_spare(inst):
+    return inst.getName().startswith("spare_")
+
+
+# The core is sized for the logic and macros alone, so the spare islands
+# are left out of the starting utilization.
 def check_outline(check, block, settings):
     core = block.getCoreArea()
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     used = 0.0
+    spare_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.getName().startswith("TAPCELL"):
+            continue
+        if is_spare(inst):
+            spare_area += area(block, master)
             continue
         used += area(block, master)
     utilization = 100.0 * used / core_area
@@ -76,7 +92,8 @@ def check_outline(check, block, settings):
     check.expect(abs(aspect / wanted - 1) <= ASPECT_TOLERANCE,
                  f"core aspect is {aspect:.3f}, not about {wanted}")
     print(f"outline: core {microns(block, core.dx()):.3f} x {microns(block, core.dy()):.3f} um, "
-          f"utilization {utilization:.1f}%, aspect {aspect:.3f}")
+          f"utilization {utilization:.1f}% and {100.0 * spare_area / core_area:.2f}% of spares, "
+          f"aspect {aspect:.3f}")
 
 
 def check_pins(check, block):
@@ -218,7 +235,8 @@ def through_buffers(net):
 
 
 def check_scan(check, block, settings, stitched):
-    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    flops = [inst for inst in block.getInsts()
+             if inst.getMaster().getName().startswith("SDFH") and not is_spare(inst)]
     plain = [inst.getName() for inst in block.getInsts()
              if inst.getMaster().getName().startswith("DFF")
              and not inst.getMaster().getName().startswith("DFFASRHQN")]
@@ -260,11 +278,75 @@ def check_scan(check, block, settings, stitched):
             reaches = net is not None and port is not None and any(
                 i.getInst().getMaster().getName().startswith("AND") for i in loads_through_buffers(net))
             check.expect(reaches, f"chain {index} does not reach scan_out[{index}] through a gate")
-    check.expect(len(seen) == len(flops), f"{len(flops) - len(seen)} scan flops are on no chain")
+    registers = {inst.getName() for inst in flops}
+    check.expect(registers <= seen, f"{len(registers - seen)} scan flops are on no chain")
+    check.expect(seen <= registers, f"chains hold {sorted(seen - registers)[:3]}, which are no scan registers")
     for clock, chain_lengths in lengths.items():
         check.expect(max(chain_lengths) - min(chain_lengths) <= 1,
                      f"chains on {clock} are unbalanced: {chain_lengths}")
     print(f"scan: chains {lengths}")
+
+
+def tie_of(net):
+    if net is None:
+        return None
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal() and iterm.getInst().getMaster().getType() == "CORE_TIELOW":
+            return iterm.getInst()
+    return None
+
+
+# SPARE CELLS
+# Each island is complete, fixed, tied low by its own ties and open at its
+# outputs. Its flops are on no chain, and every row site lies within reach
+# of an island centre.
+def check_spares(check, block):
+    islands = {}
+    for inst in block.getInsts():
+        if is_spare(inst):
+            number, _, kind = inst.getName()[len("spare_"):].partition("_")
+            islands.setdefault(number, {})[kind] = inst
+    if not check.expect(len(islands) > 0, "no spare islands"):
+        return
+
+    centres = []
+    for number, cells in sorted(islands.items()):
+        name = f"spare_{number}"
+        check.expect(set(cells) == SPARE_KINDS,
+                     f"island {name} holds {sorted(cells)}, not {sorted(SPARE_KINDS)}")
+        for kind, inst in cells.items():
+            check.expect(inst.getPlacementStatus() in ("FIRM", "LOCKED"), f"{inst.getName()} is not fixed")
+            check.expect(inst.isDoNotTouch() == (kind not in SPARE_FREE_KINDS),
+                         f"{inst.getName()} has dont_touch {inst.isDoNotTouch()}")
+            for iterm in inst.getITerms():
+                if iterm.isInputSignal():
+                    tie = tie_of(iterm.getNet())
+                    check.expect(tie is not None and tie.getName().startswith(name + "_tie_"),
+                                 f"{inst.getName()}/{iterm.getMTerm().getName()} is not tied low in its island")
+                elif iterm.isOutputSignal() and not kind.startswith("tie_"):
+                    net = iterm.getNet()
+                    check.expect(net is None or len(net.getITerms()) + len(net.getBTerms()) == 1,
+                                 f"{inst.getName()}/{iterm.getMTerm().getName()} drives a load")
+        boxes = [inst.getBBox() for inst in cells.values()]
+        centres.append(((min(b.xMin() for b in boxes) + max(b.xMax() for b in boxes)) / 2,
+                        (min(b.yMin() for b in boxes) + max(b.yMax() for b in boxes)) / 2))
+
+    step = 2 * block.getRows()[0].getSite().getHeight()
+    points = []
+    for row in block.getRows():
+        box = row.getBBox()
+        if (box.yMin() - block.getCoreArea().yMin()) % step == 0:
+            points.extend((x, box.yMin()) for x in range(box.xMin(), box.xMax() + 1, step))
+    points = numpy.array(points, dtype=float)
+    centres = numpy.array(centres, dtype=float)
+    nearest = numpy.full(len(points), math.inf)
+    for centre in centres:
+        nearest = numpy.minimum(nearest, numpy.hypot(points[:, 0] - centre[0], points[:, 1] - centre[1]))
+    worst = microns(block, nearest.max())
+    check.expect(worst <= SPARE_REACH, f"a row site lies {worst:.1f} um from the nearest spare island, "
+                                       f"over {SPARE_REACH:g} um")
+    cell_count = sum(len(cells) for cells in islands.values())
+    print(f"spares: {len(islands)} islands, {cell_count} cells, farthest row site {worst:.1f} um from an island")
 
 
 def check_layers(check, block, settings):
@@ -305,6 +387,7 @@ def main():
     check_pins(check, placed)
     check_macros(check, placed, settings)
     check_scan(check, placed, settings, stitched=True)
+    check_spares(check, placed)
     check_layers(check, placed, settings)
 
     for failure in check.failures:

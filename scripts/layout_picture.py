@@ -29,6 +29,7 @@ colours = {
 other = (170, 170, 170)
 macro_colour = (60, 60, 60)
 physical_colour = (235, 235, 235)
+spare_colour = (240, 170, 0)
 
 die = block.getDieArea()
 scale = arguments.width / die.dx()
@@ -48,11 +49,14 @@ core = block.getCoreArea()
 paint(core, (250, 250, 250))
 
 # CELLS, THEN MACROS ON TOP
+# Spare cells, their ties included, are drawn in a colour of their own.
 for instance in block.getInsts():
     master = instance.getMaster()
     if master.isBlock():
         continue
-    if master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "CORE_TIEHIGH", "CORE_TIELOW"):
+    if instance.getName().startswith("spare_"):
+        colour = spare_colour
+    elif master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP", "CORE_TIEHIGH", "CORE_TIELOW"):
         colour = physical_colour
     else:
         unit = instance.getName().split(".")[0].lstrip("\\")
