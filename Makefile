@@ -72,7 +72,7 @@ cts: place
 	@$(STAGE) --name cts-shift --stamp $(STAMPS)/cts_shift.sha256 \
 	    --inputs $(RESULTS)/4_1_cts.odb flow/cts.mk flow/shift_hold.tcl flow/shift_enables.tcl constraints/hce_shift.sdc \
 	    --outputs $(RESULTS)/4_cts.odb \
-	    -- $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+	    -- $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold CORNERS=fast \
 	              HCE_SHIFT_IN=4_1_cts.odb HCE_SHIFT_OUT=4_cts.odb
 
 # ROUTING
@@ -93,20 +93,37 @@ route: grt
 	                    cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_routed.odb'
 
 # TIMING ECO
-# The last misses are repaired on the routed database, one mode a session:
-# slew, setup and hold in functional operation, then hold in shift, after
-# which the block is routed again.
-ECO_RUN = $(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+# The last misses are repaired on the routed database, one mode and one
+# corner a session: slew and setup in functional operation at the slow
+# corner, then hold at the fast corner in functional operation and in
+# shift. Each session reads an extraction of its input made in a session
+# of its own. The last routes only the nets that the repairs changed, and
+# the reports then time the result in every mode at both corners.
+ECO_TOOL    = $(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl HCE_ECO_GUARD=$(CURDIR)/$(RESULTS)/5_eco_guard.txt
+ECO_EXTRACT = $(ECO_TOOL) HCE_ECO_STEP=extract CORNERS=slow
+ECO_RUN     = $(ECO_TOOL) HCE_ECO_STEP=repair
+ECO_REPORT  = $(ECO_TOOL) HCE_ECO_STEP=report HCE_ECO_IN=5_route.odb
+
 eco: route
 	@$(STAGE) --name eco --stamp $(STAMPS)/eco.sha256 \
 	    --inputs $(RESULTS)/5_4_routed.odb flow/route.mk flow/eco.tcl flow/final.tcl flow/shift_enables.tcl \
 	             constraints/hce_func.sdc constraints/hce_shift.sdc \
 	    --settings ROUTE_CORES=$(ROUTE_CORES) \
 	    --outputs $(RESULTS)/5_route.odb \
-	    -- $(SHELL) -c '$(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_func HCE_ECO_MODE=func HCE_ECO_ROUTE=0 \
-	                        HCE_ECO_IN=5_4_routed.odb HCE_ECO_OUT=5_5_eco_func.odb && \
-	                    $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_shift HCE_ECO_MODE=shift HCE_ECO_ROUTE=1 \
-	                        HCE_ECO_IN=5_5_eco_func.odb HCE_ECO_OUT=5_route.odb'
+	    -- $(SHELL) -c '$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_5_eco_extract HCE_ECO_IN=5_4_routed.odb && \
+	                    $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_setup HCE_ECO_MODE=func CORNERS=slow HCE_ECO_ROUTE=0 \
+	                        HCE_ECO_IN=5_4_routed.odb HCE_ECO_OUT=5_6_eco_setup.odb && \
+	                    $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_6_eco_extract HCE_ECO_IN=5_6_eco_setup.odb && \
+	                    $(ECO_RUN) RUN_LOG_NAME_STEM=5_7_eco_hold HCE_ECO_MODE=func CORNERS=fast HCE_ECO_ROUTE=0 \
+	                        HCE_ECO_IN=5_6_eco_setup.odb HCE_ECO_OUT=5_7_eco_hold.odb && \
+	                    $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_7_eco_extract HCE_ECO_IN=5_7_eco_hold.odb && \
+	                    $(ECO_RUN) RUN_LOG_NAME_STEM=5_8_eco_shift HCE_ECO_MODE=shift CORNERS=fast HCE_ECO_ROUTE=1 \
+	                        HCE_ECO_IN=5_7_eco_hold.odb HCE_ECO_OUT=5_route.odb && \
+	                    for session in func:slow func:fast shift:slow shift:fast; do \
+	                        $(ECO_REPORT) RUN_LOG_NAME_STEM=5_9_eco_report_$${session/:/_} \
+	                            HCE_ECO_MODE=$${session%:*} CORNERS=$${session#*:} > /dev/null & \
+	                    done; \
+	                    status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status'
 
 # FINAL DATABASE AND GDS
 # The macros have no layout, so the GDS holds them as empty cells.
@@ -311,6 +328,20 @@ signoff: handoff
 	$(MAKE) --no-print-directory clock-schedule || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
+
+# SPARE CELL USE
+# A metal-only change on a copy of the final database: a spare inverter
+# pair goes into a net with ample slack, the touched nets are routed, and
+# signoff's frozen check compares the result with the final database.
+SPARE_USE = $(BUILD)/spare_use
+.PHONY: spare-use
+spare-use: final
+	@mkdir -p $(SPARE_USE)
+	$(ORFS_AT) NUM_CORES=$(ROUTE_CORES) WORK_HOME=$(CURDIR)/$(SPARE_USE) CORNERS=slow \
+	    run RUN_SCRIPT=$(CURDIR)/eco/spare_use.tcl RUN_LOG_NAME_STEM=spare_use \
+	    HCE_SPARE_IN=$(CURDIR)/$(BUILD)/final.odb HCE_SPARE_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
+	    HCE_SPARE_OUT=$(CURDIR)/$(SPARE_USE)/spare_use.odb HCE_SPARE_LOG=$(CURDIR)/$(SPARE_USE)/spare_use.txt
+	signoff run eco/spare_use.toml -D build=$(BUILD) --only frozen --out $(SPARE_USE)/signoff
 
 # CONTINUOUS INTEGRATION
 ci: reset-x check-floorplan

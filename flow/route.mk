@@ -12,8 +12,11 @@ export PRE_FINAL_REPORT_TCL = $(HCE_ROOT)/flow/final.tcl
 # TIMING ECO
 # Margins (ps) for the repair on the routed database (flow/eco.tcl). The
 # block must keep 5 ps at signoff. In run 08 the full route after the
-# repair took 4.1 ps of setup at SS (+5.08 to +1.0), and signoff, which
-# picks the port budgets' reference register one corner at a time, read
-# shift hold at FF 2.1 ps below the ECO's own figure on the same wires.
+# repair took 4.1 ps of setup at SS (+5.08 to +1.0).
 export HCE_ECO_SETUP_MARGIN = 10
 export HCE_ECO_HOLD_MARGIN  = 10
+
+# The hold sessions leave alone every net with less than this setup slack
+# (ps) in functional operation at SS. A hold buffer that mends 10 ps at FF
+# adds about 25 ps at SS, which leaves the setup margin.
+export HCE_ECO_GUARD_SLACK  = 40

@@ -18,6 +18,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # The clock wires are estimated as the tree stage estimated them.
 set_wire_rc -clock -layer M5
 
+# The constraints are read after the estimate, so that the port budgets'
+# reference register is picked from the arrivals that the repair times
+# with. The session loads the fast corner alone, as signoff's hold check
+# does: with both corners loaded the clk_scan reference was 13.8 ps earlier
+# at FF than signoff's, and run 12 took 608 shift hold buffers.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(HCE_SHIFT_SDC)
 source $::env(HCE_ROOT)/flow/shift_enables.tcl
@@ -25,7 +31,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-estimate_parasitics -placement
 
 report_checks -path_delay min -group_path_count 5 -format end
 report_tns -min

@@ -10,6 +10,13 @@ synth = "$build/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
+# TIMING ECO
+# The ECO repairs the routed block in place and routes only the nets that
+# it changed, so its result is compared with the routed database before it.
+[frozen]
+start = "$build/results/asap7/hce/base/5_4_routed.odb"
+keep = ["placement", "pins", "outline", "clock_tree"]
+
 # MODES
 [[mode]]
 name = "func"
