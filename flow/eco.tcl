@@ -158,26 +158,56 @@ proc net_signatures {block} {
 }
 
 # REPAIR ROUND
-# One repair inside an incremental global route. Cells that the repair left
-# as they were are locked while the new and resized ones are legalized, so
-# that no other routed net moves, and every changed net loses its wires.
+# One repair inside an incremental global route. Every cell of the routed
+# block is locked while the new ones are legalized, so that none moves,
+# and every changed net loses its wires. In a trial on run 11's block the
+# legalizer moved an AO22x1 that the slew repair had made an AO22x2 by one
+# site, which signoff's frozen check counts as a moved cell.
 set changed_nets [dict create]
 proc repair_round {label repair} {
     set block [ord::get_db_block]
     set before [net_signatures $block]
     set masters [dict create]
     foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set masters [$inst getName] [$inst getMaster]
     }
 
     global_route -start_incremental
     uplevel #0 $repair
 
-    set locked {}
+    # A cell that grew and now overlaps a neighbour gets its old master back,
+    # since it would have to move.
+    set grown {}
+    set others {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {![dict exists $masters $name]} {
+            continue
+        }
+        if {[[$inst getMaster] getWidth] > [[dict get $masters $name] getWidth]} {
+            lappend grown $inst
+        }
+        lappend others $inst
+    }
+    set reverted 0
+    foreach inst $grown {
+        set box [$inst getBBox]
+        foreach other $others {
+            set near [$other getBBox]
+            if {$other ne $inst && [$near yMin] < [$box yMax] && [$box yMin] < [$near yMax]
+                && [$near xMin] < [$box xMax] && [$box xMin] < [$near xMax]
+                && ![[$other getMaster] isFiller]} {
+                $inst swapMaster [dict get $masters [$inst getName]]
+                incr reverted
+                break
+            }
+        }
+    }
+    puts "ECO: $label repair grew [llength $grown] cells, $reverted of them back to their old size"
+
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
