@@ -17,6 +17,8 @@ export HCE_ECO_SETUP_MARGIN = 10
 export HCE_ECO_HOLD_MARGIN  = 10
 
 # The hold sessions leave alone every net with less than this setup slack
-# (ps) in functional operation at SS. A hold buffer that mends 10 ps at FF
-# adds about 25 ps at SS, which leaves the setup margin.
-export HCE_ECO_GUARD_SLACK  = 40
+# (ps) in functional operation at SS. Their hold buffer, BUFx2, adds about
+# 13 ps at FF and 26 to 37 ps at SS, so a guarded net keeps the setup
+# margin. On run 11's routed block 50 ps guarded 1,603 nets and both hold
+# sessions still reached +10 ps.
+export HCE_ECO_GUARD_SLACK  = 50
