@@ -159,6 +159,15 @@ every port      in shift                                  clk_scan 2.0 ns     2.
 The block was timed with a BUFx4 (RVT) driving every input, clock pins
 included, and 5 fF on every output.
 
+In shift every input is also a hold endpoint against clk_scan with a
+minimum delay of 0, because the SDFH cells check hold on D with SE at 1.
+That is what a parent whose own chains shift on clk_scan presents. Our ECO
+repairs this hold at FF only on nets with at least 50 ps of functional
+setup slack at SS, so a shift hold fix never takes the functional budget
+at a port. The reference registers are picked one corner at a time, as
+signoff picks them, so the figures here are those of a parent that loads
+one corner a session.
+
 Clocks
 ------
 

@@ -599,7 +599,8 @@ the three trees meet on one clock, and the register bridge's crossings, the
 core reset and the ports, which are asynchronous or under an exception in
 functional operation, get hold checks against ``clk_scan``. After the
 functional repair the tree's database is read again with the shift
-constraints in a separate session, and hold is repaired there to 10 ps.
+constraints in a separate session, at the fast corner alone as signoff's
+hold check loads it, and hold is repaired there to 10 ps.
 That session holds the scan flops' SE pins at 1 rather than ``scan_en``
 itself, because OpenSTA passes no clock edge through a clock gate whose SE
 pin is held at 1, and the registers behind every gate would go untimed.
@@ -610,43 +611,64 @@ The hold buffers of the shift session are held to the electrical limits
 there too, with repair_design after the hold repair, because no later
 repair in that mode looks at the nets that they drive.
 
-The ECO runs on the routed database with wires extracted by the kit's rules,
-read into each corner on its own. Setup and hold are repaired in the
-functional mode, then hold in shift, each in a session of its own, and each
-session then repairs slew, capacitance and fanout, since hold buffers can
-leave a long wire behind a small cell (run 08 left 0.3209 ns at a chain
-input, limit 0.32 ns). A session runs whenever a slack is below its margin
-or an electrical limit is broken. The functional session first repairs the
-electrical limits on the routed block, before any net changes, because the
-last round reads the placement estimate, which showed none of the seven
-pins that run 09 left over the slew limit. That repair reads the global
-routes rather than the extracted wires, so it takes a margin of 20%.
+The ECO runs on the routed database with wires extracted by the kit's rules.
+The port budgets count from the register nearest the mean clock arrival,
+picked when the constraints are read, and signoff reads them one corner at a
+time after its extraction. Every session that reads the budgets therefore
+reads them after its own parasitics: the ECO after an extraction, the clock
+stage and the shift hold session after the placement estimate. A session
+that loads two corners picks the register nearest the mean at both, which
+at FF put the ``clk_scan`` reference 13.8 ps earlier than signoff's. One
+input delay cannot hold a reference per corner, and both modes in one
+OpenSTA session crash on reference-pin delays, so each ECO session loads
+one mode and one corner:
 
-The block must keep 5 ps of setup and hold at signoff, so the ECO repairs to
-10 ps. In run 08 it repaired to 5 ps and lost the difference in two places.
-The full route after the repair took 4.1 ps of setup at SS (+5.08 ps in the
-ECO, +1.0 ps at signoff). The ECO's extraction equals signoff's, net for
-net, but the port budgets count from the register nearest the mean clock
-arrival, and signoff picks that register one corner at a time while the ECO
-has both corners loaded. On the same wires signoff read shift hold at FF on
-the input ports 2.1 ps below the ECO's own figure (+3.8 ps against +5.85
-ps). The register is also chosen when the SDC is read, and each ECO
-session reads its constraints before its extraction. In run 11 the
-functional session so took for clk_hst a register that the extraction puts
-9 ps after the mean, and hold at FF into the north DMA inputs ended at
-+2.3 ps at signoff, under the 5 ps that the block should keep. Reading the
-extraction first (run 12, on run 11's routed block) raised that hold to
-+7.1 ps, but the shift session then repaired 565 hold endpoints with 608
-buffers, against 117 buffers in run 11. One of them put 45 ps at the
-``rxh_ready`` input, and setup at SS failed by 4.5 ps there, because the
-shift session does not see functional setup. The ECO therefore keeps its
-order, and the 5 ps margin is not met at those inputs.
-Cells that the repair leaves
-unchanged are locked while the new ones are legalized, and the global route
-of the changed nets is updated. The last session then removes every signal
-wire and routes the block again from the guides, because the detailed
-router reroutes every net that has guides, over its old wires if they are
-kept.
+=========== ===== ====== ====================================================
+session     mode  corner repair
+=========== ===== ====== ====================================================
+setup       func  SS     slew, capacitance and fanout, then setup to 10 ps
+hold        func  FF     hold to 10 ps, then slew, capacitance and fanout
+shift       shift FF     hold to 10 ps, then slew, capacitance and fanout
+report      both  SS, FF none, four sessions that time the routed result
+=========== ===== ====== ====================================================
+
+The rule for hold is that it never spends functional setup. A hold session
+does not see setup at SS, so the setup session lists every net whose driver
+has less than 50 ps of functional setup slack at SS, and the hold sessions
+leave those nets alone. Their hold buffer (BUFx2) adds about 13 ps at FF
+and 26 to 37 ps at SS. Run 12 lacked this and put a 45 ps shift hold buffer on the
+``rxh_ready`` input, which then missed setup at SS by 4.5 ps.
+
+A functional input is a hold endpoint in shift because the kit's SDFH
+Liberty holds D to an unconditional hold arc next to the scan-enable ones,
+so OpenSTA checks D with SE at 1. ``rxh_ready`` reaches 171 such D pins in
+the release buffer and no macro or clock gate. The shift constraints give
+every input a minimum delay of 0 against ``clk_scan``, which is what a
+parent that shifts on that clock presents, so they stand.
+
+The setup session first repairs the electrical limits on the routed block,
+before any net changes, because the last placement estimate showed none of
+the seven pins that run 09 left over the slew limit. That repair reads the
+global routes, so it takes a margin of 20%. It keeps every buffer
+(repair_timing without buffer removal), since signoff's frozen check holds
+every cell of the routed block in place. Each session ends with a round of
+slew, capacitance and fanout repair, because hold buffers can leave a long
+wire behind a small cell (run 08 left 0.3209 ns at a chain input, limit
+0.32 ns).
+
+The block must keep 5 ps of setup and hold at signoff, and the ECO repairs
+to 10 ps. Cells that a repair leaves unchanged are locked while the new
+ones are legalized, and every net whose pins changed loses its wires inside
+an incremental global route. The last session routes only those nets. The
+router's first three passes leave every net that still has its wires and
+later ones touch such a net only at a violation, so the other nets keep
+their wires and their guides. Extraction drops the router's patches from
+the database in memory, so each extraction runs in a session of its own,
+and nets changed by an earlier session are timed without wires until the
+last. Where the router stops on a pin without access (DRT-1231), that pin's
+net loses its wires too and the route runs again. Signoff's frozen check
+compares the result with the routed block before the ECO (placement, pins,
+outline and clock tree kept).
 
 Power grid and static drop
 --------------------------

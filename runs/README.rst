@@ -25,6 +25,7 @@ run stage reached               commit  WNS   TNS    hold  overflow DRC    cells
 11  clean make signoff, PASS    65558e9 +10.6 0      +2.3  0        0      57,213 9,513
 12  ECO on run 11, signoff      ea684eb -4.5  -5.4   +7.1  n/r      0      57,752 9,552
 13  ECO on run 11, stopped      n/a     n/r   n/r    n/r   n/r      n/r    n/r    n/r
+14  ECO by corner on run 11     n/a     n/r   n/r    n/r   n/r      0      n/r    n/r
 === =========================== ======= ===== ====== ===== ======== ====== ====== =====
 
 Records:
@@ -43,5 +44,6 @@ Records:
 - `13_clean_signoff.rst`: ``make signoff`` from a clean checkout with SIGNOFF PASS (run 11), and the ECO with its extraction read first (run 12)
 - `14_release_1_1.rst`: release 1.1, run 11's design, and its ``signoff run --release`` verdict
 - `15_eco_probes.rst`: port references with two corners loaded, what ``rxh_ready`` reaches in shift, and the ECO routing only its changed nets (run 13, stopped)
+- `16_eco_sessions.rst`: the ECO one mode and corner a session, its setup guard, and the route of only the changed nets on run 11's block (run 14)
 - `skew_schedule.csv`: the skew schedule of the last recorded run, written by ``make schedule-table``
 - `11_view_readback.rst`: the hand-off views of run 08 read back into a fresh session
