@@ -106,7 +106,7 @@ ECO_REPORT  = $(ECO_TOOL) HCE_ECO_STEP=report HCE_ECO_IN=5_route.odb
 
 eco: route
 	@$(STAGE) --name eco --stamp $(STAMPS)/eco.sha256 \
-	    --inputs $(RESULTS)/5_4_routed.odb flow/route.mk flow/eco.tcl flow/final.tcl flow/shift_enables.tcl \
+	    --inputs $(RESULTS)/5_4_routed.odb flow/route.mk flow/eco.tcl flow/eco_route.tcl flow/final.tcl flow/shift_enables.tcl \
 	             constraints/hce_func.sdc constraints/hce_shift.sdc \
 	    --settings ROUTE_CORES=$(ROUTE_CORES) \
 	    --outputs $(RESULTS)/5_route.odb \

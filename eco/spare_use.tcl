@@ -12,6 +12,7 @@ read_db $::env(HCE_SPARE_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 source $::env(HCE_ROOT)/flow/final.tcl
+source $::env(HCE_ROOT)/flow/eco_route.tcl
 read_spef $::env(HCE_SPARE_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(HCE_ROOT)/constraints/hce_func.sdc
@@ -121,19 +122,7 @@ foreach inverter [list $first $second] {
 }
 
 # ROUTING
-# Only the touched nets keep guides, so the router leaves every other wire.
-foreach other [$block getNets] {
-    if {[$other isSpecial] || [$other getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {[lsearch -exact $touched [$other getName]] < 0} {
-        $other clearGuides
-    }
-}
-detailed_route -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-if {![design_is_routed]} {
-    error "SPARE: the design has unrouted nets"
-}
+set pinless [route_changed_nets [file rootname $::env(HCE_SPARE_OUT)]_drc.rpt]
 write_db $::env(HCE_SPARE_OUT)
 
 set channel [open $::env(HCE_SPARE_LOG) w]
@@ -141,6 +130,7 @@ puts $channel "island $best"
 puts $channel "inverters [$first getName] [$second getName]"
 puts $channel "net [$net getName] sink $sink setup_slack_ps $target_slack"
 puts $channel "touched [lsort -unique $touched]"
+puts $channel "rerouted_for_pin_access $pinless"
 close $channel
 
 # TIMING OF THE CHANGED PATH
@@ -148,4 +138,4 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(HCE_SPARE_OUT).spef
 read_spef $::env(HCE_SPARE_OUT).spef
-report_checks -path_delay max -to [get_pins $sink] -format full -digits 2
+report_checks -path_delay max -to [sta::find_pin $sink] -format full -digits 2

@@ -35,6 +35,7 @@ if {$step eq "extract"} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 source $::env(HCE_ROOT)/flow/final.tcl
+source $::env(HCE_ROOT)/flow/eco_route.tcl
 set_wire_rc -clock -layer M5
 
 set corner [lindex $::env(CORNERS) 0]
@@ -291,9 +292,7 @@ if {!$::env(HCE_ECO_ROUTE)} {
 # The router's first three passes leave every net that still has its
 # wires, and later passes touch one only at a violation, so the guides can
 # stay. Run 13 saw two million violations when the block had been
-# extracted in the same session. A pin without access (DRT-1231) stops the
-# router: that pin's net loses its wires and the route is run again. The
-# pin is named only in the log.
+# extracted in the same session.
 write_db $::env(RESULTS_DIR)/[file rootname $::env(HCE_ECO_OUT)]_unrouted.odb
 set unrouted 0
 foreach net [$block getNets] {
@@ -303,37 +302,8 @@ foreach net [$block getNets] {
     }
 }
 puts "ECO: $unrouted nets to route"
-set pinless {}
-for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -drc_report_iter_step 1 \
-        -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)} message]
-    if {!$failed} {
-        break
-    }
-    set channel [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-    set log [read $channel]
-    close $channel
-    set found [regexp -all -inline {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {$attempt == 4 || ![llength $found]} {
-        error "ECO: detailed route failed: $message"
-    }
-    set pin_name [lindex $found end]
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "ECO: DRT-1231 names $pin_name, which is not a connected pin"
-    }
-    set net [$iterm getNet]
-    lappend pinless [$net getName]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    puts "ECO: DRT-1231 at $pin_name, net [$net getName] loses its wires"
-}
+set pinless [route_changed_nets $::env(REPORTS_DIR)/5_eco_drc.rpt]
 puts "ECO: [llength $pinless] nets rerouted for DRT-1231: $pinless"
-if {![design_is_routed]} {
-    error "ECO: the design has unrouted nets"
-}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
