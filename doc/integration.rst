@@ -344,8 +344,8 @@ and signoff's DRC and LVS took them as black boxes with their LEF pins.
 Spare cells
 -----------
 
-The block holds 41 islands of spare cells for a functional fix made in
-metal only. Each island has two inverters, a buffer, NAND2, NOR2, AO22,
+From run 15 on, the block holds 41 islands of spare cells for a
+functional fix made in metal only. Release 1.1 has none. Each island has two inverters, a buffer, NAND2, NOR2, AO22,
 OA22 and XOR2 gates, two SDFH flops and an ICG clock gate, all tied low by
 two TIELO cells of the island, with their outputs open. The cells are
 FIXED, named ``spare_<island>_<kind>``, and no row site is more than

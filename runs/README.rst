@@ -26,6 +26,7 @@ run stage reached               commit  WNS   TNS    hold  overflow DRC    cells
 12  ECO on run 11, signoff      ea684eb -4.5  -5.4   +7.1  n/r      0      57,752 9,552
 13  ECO on run 11, stopped      n/a     n/r   n/r    n/r   n/r      n/r    n/r    n/r
 14  ECO by corner on run 11     n/a     n/r   n/r    n/r   n/r      0      n/r    n/r
+15  clean make signoff, FAIL    cef1956 +0.7  0      +6.4  0        0      58,396 9,635
 === =========================== ======= ===== ====== ===== ======== ====== ====== =====
 
 Records:
@@ -45,5 +46,7 @@ Records:
 - `14_release_1_1.rst`: release 1.1, run 11's design, and its ``signoff run --release`` verdict
 - `15_eco_probes.rst`: port references with two corners loaded, what ``rxh_ready`` reaches in shift, and the ECO routing only its changed nets (run 13, stopped)
 - `16_eco_sessions.rst`: the ECO one mode and corner a session, its setup guard, and the route of only the changed nets on run 11's block (run 14)
+- `17_clean_signoff_1_2.rst`: ``make signoff`` from a clean clone with spare cells, the ECO by mode and corner and the frozen check (run 15), SIGNOFF FAIL on one slew pin, and the ECO's timing beside signoff's
+- `pictures/routed_1_2.png`: run 15's routed block, spare islands in orange
 - `skew_schedule.csv`: the skew schedule of the last recorded run, written by ``make schedule-table``
 - `11_view_readback.rst`: the hand-off views of run 08 read back into a fresh session

@@ -26,6 +26,15 @@ margin is hold at FF into the north DMA input registers, +2.3 ps, under
 the 5 ps that the flow aims to keep. A change to the ECO that raised it to
 +7.1 ps on run 11's routed block broke setup at SS elsewhere (run 12) and
 was reverted (`runs/13_clean_signoff.rst`).
+Run 15 (`runs/17_clean_signoff_1_2.rst`), `make signoff` from a clean
+clone of cef1956 with the ECO's files of cc925c0, adds 41 islands of spare
+cells (533 cells, 76.5 um2), an ECO that loads one mode and one corner a
+session and routes only the nets that it changed, and signoff's frozen
+check of the ECO (297 cells added, 28 resized, none moved, 962 nets
+rerouted). It is not signed off: SIGNOFF FAIL on one data pin at 0.3208 ns
+of slew at SS (limit 0.32 ns), the skew schedule check failed by 1.0 ps on
+TX bank 4 and by 0.7 ps of skew, and setup at SS is +0.67 ps. Release 1.2
+is therefore not cut, and release 1.1 stays the signed-off design.
 Release 1.1 (tag `v1.1`, commit ccecfdd) is run 11's design, and
 `signoff run --release` on it gives SIGNOFF PASS
 (`runs/14_release_1_1.rst`). Release 1.0 (tag `v1.0`, commit 5498ca2) is
@@ -87,13 +96,14 @@ needs Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (in
 | `make ci` | the test command: the four-state reset check, the flow through global placement with the floorplan rules, the model tests, signoff's lock, design, bench, coverage and mutants checks, and `signoff run --early` on the placed database |
 | `make reset-x` | Icarus simulation in which no control output may be unknown once each reset has acted; it must also refuse a core that is never reset |
 | `make synth`, `make floorplan`, `make place` | the flow stages up to placement; each is redone only when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trees with the skew schedule and the repair in both modes, global and detailed routing, the timing ECO on the routed database, and the final database with its GDS in `build/hce/` |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trees with the skew schedule and the repair in both modes, global and detailed routing, the timing ECO on the routed database (one mode and one corner a session, routing only the nets that it changed), and the final database with its GDS in `build/hce/` |
 | `make check-floorplan` | holds the placed design and the flow's settings to the floorplan and scan rules |
 | `make scan-shift` | shifts a random pattern through every chain of the final netlist (Verilator); it must also refuse `scan_mode` held at 0 |
 | `make targets` | hold-buffer share, SLVT share and outline of the final database, and the static drop per rail from the last signoff run |
 | `make schedule-table` | the skew schedule as integration receives it: every scheduled clock pin with its offset, target and routed arrival at SS, and the read path that it serves (`runs/skew_schedule.csv` holds the last recorded run's) |
 | `make clock-schedule` | writes that table and holds the routed clk_core tree to it at SS, with insertion delay and skew; it must also refuse a table whose offsets are 40 ps larger |
-| `make handoff` | the views for integration in `build/hce/handoff/`: GDS, abstract LEF, netlist, SPEF, a stand-alone SDC of each mode with the port delays evaluated on the routed tree, the reference arrivals that the budgets count from, and a Liberty timing model of each mode at the slow and the fast corner |
+| `make handoff` | the views for integration in `build/hce/handoff/`: GDS, abstract LEF, netlist, SPEF, a stand-alone SDC of each mode with the port delays evaluated on the routed tree, the reference arrivals that the budgets count from, a Liberty timing model of each mode at the slow and the fast corner, and the spare-cell map |
+| `make spare-use` | on a copy of the final database, puts one spare inverter pair into a net with ample slack in metal only, routes only the touched nets, and runs signoff's frozen check against the final database (`eco/spare_use.toml`), the procedure of a metal-only fix (outside the release) |
 | `make check-views` | reads each timing model back with the abstract and the netlist's ports in a fresh OpenROAD session and holds its port arcs to the budgets; it must also refuse the fast model given as the slow one |
 | `make signoff` | rebuilds every stage whose inputs changed, up to the GDS and the hand-off views, then runs `signoff run` in full and the five project checks above (hours, outside CI) |
 | `make model` | the Murphi models of the replay protocol and the RX pipeline (outside CI) |
@@ -103,14 +113,23 @@ outside the checkout.
 
 ## Open items
 
-- Nothing is in `signoff/pending`. Hold at FF into the north DMA input
-  registers is +2.3 ps at signoff in run 11, under the 5 ps that the ECO
-  aims to leave, because the ECO reads its constraints before its
-  extraction and so takes another reference register for the DMA budget
-  than signoff. Reading the extraction first (run 12) fixed that hold but
-  let the shift session's hold repair break functional setup at the
-  `rxh_ready` input by 4.5 ps, so it was reverted. The shift session needs
-  to keep its hold buffers off paths that functional setup needs first.
+- `signoff/pending` holds run 15's misses: the slew at
+  `scan_out_14_port_buffer/A` (0.3208 ns at SS in both modes, at the end of
+  a 150 um net) and the skew schedule (TX bank 4 at +16.0 ps, limit 15 ps,
+  skew 80.7 ps, limit 80 ps).
+- Setup at SS is +0.67 ps in run 15, under the 5 ps that the ECO aims to
+  leave. Its setup session reached +10.48 ps, and the loss after the hold
+  sessions and the route was not traced. The setup guard keeps a whole net
+  from hold repair, which also blocks buffers on branches with nanoseconds
+  of setup (an SI pin stayed at +2.77 ps in the functional hold session).
+- The ECO's timing agrees with signoff's to 0.01 ps in functional operation
+  at SS and FF, but not in shift (hold at SS +0.72 against +17.44 ps, at FF
+  +9.60 against +6.42 ps).
+- When the router stops on a pin without access, the ECO routes again in
+  the same session. In run 15 that second route stood at 704 router
+  markers on clock nets (their non-default spacing to the rails), which
+  signoff's routing and DRC checks passed, and cost about 30 minutes. The
+  same retry in a fresh session routed clean in run 14.
 - One mutant survives (the undo-log reservation bit in unpack). The release
   buffer's reservation is never below the undo log's, so no test can show
   it.
