@@ -13,3 +13,7 @@ odb = "$build/spare_use/spare_use.odb"
 [frozen]
 start = "$build/final.odb"
 keep = ["base_layers", "placement", "pins", "outline", "clock_tree"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
