@@ -26,7 +26,9 @@ margin is hold at FF into the north DMA input registers, +2.3 ps, under
 the 5 ps that the flow aims to keep. A change to the ECO that raised it to
 +7.1 ps on run 11's routed block broke setup at SS elsewhere (run 12) and
 was reverted (`runs/13_clean_signoff.rst`).
-Run 15 (`runs/17_clean_signoff_1_2.rst`), `make signoff` from a clean
+
+The flow on the main branch now builds run 15's design, and the tag `v1.1`
+rebuilds run 11's. Run 15 (`runs/17_clean_signoff_1_2.rst`), `make signoff` from a clean
 clone of cef1956 with the ECO's files of cc925c0, adds 41 islands of spare
 cells (533 cells, 76.5 um2), an ECO that loads one mode and one corner a
 session and routes only the nets that it changed, and signoff's frozen
@@ -34,7 +36,11 @@ check of the ECO (297 cells added, 28 resized, none moved, 962 nets
 rerouted). It is not signed off: SIGNOFF FAIL on one data pin at 0.3208 ns
 of slew at SS (limit 0.32 ns), the skew schedule check failed by 1.0 ps on
 TX bank 4 and by 0.7 ps of skew, and setup at SS is +0.67 ps. Release 1.2
-is therefore not cut, and release 1.1 stays the signed-off design.
+is therefore not cut, and release 1.1 stays the signed-off design. Two
+spare inverters were put into a net of run 15's final database in metal
+only, and signoff's frozen check kept every base layer
+(`runs/18_spare_use.rst`).
+
 Release 1.1 (tag `v1.1`, commit ccecfdd) is run 11's design, and
 `signoff run --release` on it gives SIGNOFF PASS
 (`runs/14_release_1_1.rst`). Release 1.0 (tag `v1.0`, commit 5498ca2) is
