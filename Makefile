@@ -70,7 +70,7 @@ cts: place
 	    --outputs $(RESULTS)/4_1_cts.odb \
 	    -- $(ORFS) do-cts
 	@$(STAGE) --name cts-shift --stamp $(STAMPS)/cts_shift.sha256 \
-	    --inputs $(RESULTS)/4_1_cts.odb flow/cts.mk flow/shift_hold.tcl flow/shift_enables.tcl constraints/hce_shift.sdc \
+	    --inputs $(RESULTS)/4_1_cts.odb flow/cts.mk flow/shift_hold.tcl constraints/hce_shift.sdc \
 	    --outputs $(RESULTS)/4_cts.odb \
 	    -- $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold CORNERS=fast \
 	              HCE_SHIFT_IN=4_1_cts.odb HCE_SHIFT_OUT=4_cts.odb
@@ -106,7 +106,7 @@ ECO_REPORT  = $(ECO_TOOL) HCE_ECO_STEP=report HCE_ECO_IN=5_route.odb
 
 eco: route
 	@$(STAGE) --name eco --stamp $(STAMPS)/eco.sha256 \
-	    --inputs $(RESULTS)/5_4_routed.odb flow/route.mk flow/eco.tcl flow/eco_route.tcl flow/final.tcl flow/shift_enables.tcl \
+	    --inputs $(RESULTS)/5_4_routed.odb flow/route.mk flow/eco.tcl flow/eco_route.tcl flow/final.tcl \
 	             constraints/hce_func.sdc constraints/hce_shift.sdc \
 	    --settings ROUTE_CORES=$(ROUTE_CORES) \
 	    --outputs $(RESULTS)/5_route.odb \
@@ -160,7 +160,7 @@ HANDOFF_MODEL   = $(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl CORNERS=
 handoff: final
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@$(STAGE) --name handoff --stamp $(STAMPS)/handoff.sha256 \
-	    --inputs $(STAMPS)/final.sha256 flow/handoff.tcl flow/shift_enables.tcl scripts/handoff_sdc.tcl \
+	    --inputs $(STAMPS)/final.sha256 flow/handoff.tcl scripts/handoff_sdc.tcl \
 	             scripts/spare_map.py constraints/hce_func.sdc constraints/hce_shift.sdc \
 	    --outputs $(HANDOFF)/hce.gds $(HANDOFF)/hce.lef $(HANDOFF)/hce.v $(HANDOFF)/hce.spef \
 	              $(HANDOFF)/hce_func.sdc $(HANDOFF)/hce_shift.sdc $(HANDOFF)/hce_reference_arrival.csv $(HANDOFF_LIBS) \

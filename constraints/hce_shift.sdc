@@ -15,7 +15,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_mode]
 
 # scan_en at 1 selects SI on every scan flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# OpenROAD passes no clock edge through a clock gate whose SE pin is held
+# at 1, so the flow's sessions set ::scan_enable_at_flops and hold the scan
+# flops' SE pins instead. Every register is then clocked when the port
+# budgets below pick their reference register, as in signoff. With the
+# case on the port, the ECO picked a register 16.7 ps earlier than
+# signoff's and read shift hold at SS 16.7 ps worse (run 15).
+if {[info exists ::scan_enable_at_flops] && $::scan_enable_at_flops} {
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+} else {
+    set_case_analysis 1 [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

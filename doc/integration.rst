@@ -168,6 +168,12 @@ at a port. The reference registers are picked one corner at a time, as
 signoff picks them, so the figures here are those of a parent that loads
 one corner a session.
 
+The shift constraints hold ``scan_en`` at 1. OpenSTA passes no clock edge
+through a clock gate whose SE pin is held at 1, so a parent that times the
+block in OpenSTA or OpenROAD sets ``::scan_enable_at_flops`` to 1 before it
+reads ``hce_shift.sdc``. The case then goes on the scan flops' SE pins, and
+the registers behind the clock gates stay clocked, as they are in signoff.
+
 Clocks
 ------
 

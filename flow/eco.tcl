@@ -49,10 +49,8 @@ read_spef $spef_in
 # take their reference register from the extracted clock arrivals.
 set mode $::env(HCE_ECO_MODE)
 set ::clock_tree_built 1
+set ::scan_enable_at_flops 1
 read_sdc $::env(HCE_ROOT)/constraints/hce_$mode.sdc
-if {$mode eq "shift"} {
-    source $::env(HCE_ROOT)/flow/shift_enables.tcl
-}
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

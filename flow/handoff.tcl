@@ -10,12 +10,10 @@ set mode $::env(HCE_MODE)
 set out $::env(HCE_HANDOFF_DIR)
 
 read_spef $::env(RESULTS_DIR)/6_final.spef
-read_sdc $::env(HCE_MODEL_SDC)
 # Shift holds the scan flops' SE pins rather than scan_en, so the registers
 # behind the clock gates are timed in the model too.
-if {$mode eq "shift"} {
-    source $::env(HCE_ROOT)/flow/shift_enables.tcl
-}
+set ::scan_enable_at_flops 1
+read_sdc $::env(HCE_MODEL_SDC)
 set_propagated_clock [all_clocks]
 
 # The model counts clock latency from the block's clock pins, so that the

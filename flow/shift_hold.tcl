@@ -25,8 +25,8 @@ set_wire_rc -clock -layer M5
 # at FF than signoff's, and run 12 took 608 shift hold buffers.
 estimate_parasitics -placement
 set ::clock_tree_built 1
+set ::scan_enable_at_flops 1
 read_sdc $::env(HCE_SHIFT_SDC)
-source $::env(HCE_ROOT)/flow/shift_enables.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -8,6 +8,7 @@ if {$::env(CORNERS) ne "slow"} {
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
+set ::scan_enable_at_flops 1
 
 set mode $::env(HCE_MODE)
 set source_sdc $::env(HCE_ROOT)/constraints/hce_$mode.sdc
