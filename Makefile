@@ -97,11 +97,17 @@ route: grt
 # corner a session: slew and setup in functional operation at the slow
 # corner, then hold at the fast corner in functional operation and in
 # shift. Each session reads an extraction of its input made in a session
-# of its own. The last routes only the nets that the repairs changed, and
-# the reports then time the result in every mode at both corners.
+# of its own. A route session then routes only the nets that the repairs
+# changed. Where DRT-1231 stops it, the session lists the pin's net and
+# fails, and the next one starts again from the repaired database with that
+# net unrouted too, four sessions at most. The reports then time the result
+# in every mode at both corners.
 ECO_TOOL    = $(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl HCE_ECO_GUARD=$(CURDIR)/$(RESULTS)/5_eco_guard.txt
 ECO_EXTRACT = $(ECO_TOOL) HCE_ECO_STEP=extract CORNERS=slow
 ECO_RUN     = $(ECO_TOOL) HCE_ECO_STEP=repair
+ECO_PINLESS = $(RESULTS)/5_eco_pinless.txt
+ECO_ROUTE   = $(ECO_TOOL) HCE_ECO_STEP=route CORNERS=slow HCE_ECO_IN=5_8_eco_shift.odb HCE_ECO_OUT=5_route.odb \
+              HCE_ECO_PINLESS=$(CURDIR)/$(ECO_PINLESS)
 ECO_REPORT  = $(ECO_TOOL) HCE_ECO_STEP=report HCE_ECO_IN=5_route.odb
 
 eco: route
@@ -111,14 +117,19 @@ eco: route
 	    --settings ROUTE_CORES=$(ROUTE_CORES) \
 	    --outputs $(RESULTS)/5_route.odb \
 	    -- $(SHELL) -c '$(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_5_eco_extract HCE_ECO_IN=5_4_routed.odb && \
-	                    $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_setup HCE_ECO_MODE=func CORNERS=slow HCE_ECO_ROUTE=0 \
+	                    $(ECO_RUN) RUN_LOG_NAME_STEM=5_6_eco_setup HCE_ECO_MODE=func CORNERS=slow \
 	                        HCE_ECO_IN=5_4_routed.odb HCE_ECO_OUT=5_6_eco_setup.odb && \
 	                    $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_6_eco_extract HCE_ECO_IN=5_6_eco_setup.odb && \
-	                    $(ECO_RUN) RUN_LOG_NAME_STEM=5_7_eco_hold HCE_ECO_MODE=func CORNERS=fast HCE_ECO_ROUTE=0 \
+	                    $(ECO_RUN) RUN_LOG_NAME_STEM=5_7_eco_hold HCE_ECO_MODE=func CORNERS=fast \
 	                        HCE_ECO_IN=5_6_eco_setup.odb HCE_ECO_OUT=5_7_eco_hold.odb && \
 	                    $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_7_eco_extract HCE_ECO_IN=5_7_eco_hold.odb && \
-	                    $(ECO_RUN) RUN_LOG_NAME_STEM=5_8_eco_shift HCE_ECO_MODE=shift CORNERS=fast HCE_ECO_ROUTE=1 \
-	                        HCE_ECO_IN=5_7_eco_hold.odb HCE_ECO_OUT=5_route.odb && \
+	                    $(ECO_RUN) RUN_LOG_NAME_STEM=5_8_eco_shift HCE_ECO_MODE=shift CORNERS=fast \
+	                        HCE_ECO_IN=5_7_eco_hold.odb HCE_ECO_OUT=5_8_eco_shift.odb && \
+	                    : > $(ECO_PINLESS) && attempt=1 && \
+	                    until $(ECO_ROUTE) RUN_LOG_NAME_STEM=5_8_eco_route_$$attempt; do \
+	                        [ $$attempt -lt 4 ] && [ $$(wc -l < $(ECO_PINLESS)) -eq $$attempt ] || exit 1; \
+	                        attempt=$$((attempt + 1)); \
+	                    done && \
 	                    for session in func:slow func:fast shift:slow shift:fast; do \
 	                        $(ECO_REPORT) RUN_LOG_NAME_STEM=5_9_eco_report_$${session/:/_} \
 	                            HCE_ECO_MODE=$${session%:*} CORNERS=$${session#*:} > /dev/null & \

@@ -601,9 +601,15 @@ functional operation, get hold checks against ``clk_scan``. After the
 functional repair the tree's database is read again with the shift
 constraints in a separate session, at the fast corner alone as signoff's
 hold check loads it, and hold is repaired there to 10 ps.
-That session holds the scan flops' SE pins at 1 rather than ``scan_en``
-itself, because OpenSTA passes no clock edge through a clock gate whose SE
-pin is held at 1, and the registers behind every gate would go untimed.
+Every flow session that reads the shift constraints holds the scan flops'
+SE pins at 1 rather than ``scan_en`` itself, because OpenSTA passes no clock
+edge through a clock gate whose SE pin is held at 1, and the registers
+behind every gate would go untimed. The session sets
+``::scan_enable_at_flops`` before it reads the constraints, so the case is
+in force when the port budgets pick their reference register, and that
+register is picked from every register, as in signoff. In run 15 the case
+was moved only after the budgets were read, the ECO's reference was 16.7 ps
+earlier than signoff's, and the ECO read shift hold at SS 16.7 ps worse.
 Functional setup is repaired again at global route, with these hold buffers
 in place.
 
@@ -656,19 +662,34 @@ slew, capacitance and fanout repair, because hold buffers can leave a long
 wire behind a small cell (run 08 left 0.3209 ns at a chain input, limit
 0.32 ns).
 
+repair_design places its repeaters by a Steiner estimate of each wire,
+which can keep a long net within the slew limit where the extraction puts
+it over. It then grows the driver, which cannot move and gets its old size
+back. In run 15 that left ``scan_out_14_buffered``, 150 um from its gate on
+the east edge to the port buffer on the north edge, at 0.3208 ns at SS. The
+setup session therefore ends by splitting every net whose load pin is still
+over the limit with a BUFx4 halfway between driver and load.
+
 The block must keep 5 ps of setup and hold at signoff, and the ECO repairs
-to 10 ps. Cells that a repair leaves unchanged are locked while the new
-ones are legalized, and every net whose pins changed loses its wires inside
-an incremental global route. The last session routes only those nets. The
-router's first three passes leave every net that still has its wires and
-later ones touch such a net only at a violation, so the other nets keep
-their wires and their guides. Extraction drops the router's patches from
-the database in memory, so each extraction runs in a session of its own,
-and nets changed by an earlier session are timed without wires until the
-last. Where the router stops on a pin without access (DRT-1231), that pin's
-net loses its wires too and the route runs again. Signoff's frozen check
-compares the result with the routed block before the ECO (placement, pins,
-outline and clock tree kept).
+to 10 ps. Every net keeps its extracted wires in a repair session, and a
+net that the repair changes is timed with the placement estimate. Without
+that estimate loaded, the resizer timed changed nets with no wire at all
+(EST-0027), and run 15's setup session ended at +10.48 ps where signoff
+read +0.67 ps. Cells that a repair leaves unchanged are locked while the
+new ones are legalized, and every net whose pins changed loses its wires
+inside an incremental global route. A route session of its own then routes
+only those nets. The router's first three passes leave every net that
+still has its wires and later ones touch such a net only at a violation,
+so the other nets keep their wires and their guides. Extraction drops the
+router's patches from the database in memory, so each extraction runs in a
+session of its own, and nets changed by an earlier session keep their
+placement estimate until the route. Where the router stops on a pin
+without access (DRT-1231), the route session lists that pin's net and
+fails, and a new session routes the repaired database again with every
+listed net's wires removed too. Run 15 routed again inside the failed
+session and stopped at 704 violations, while run 14's fresh session routed
+clean. Signoff's frozen check compares the result with the routed block
+before the ECO (placement, pins, outline and clock tree kept).
 
 Power grid and static drop
 --------------------------

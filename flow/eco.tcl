@@ -4,14 +4,15 @@
 # signoff does, so that the port budgets take the same reference registers
 # from the same clock arrivals: setup and slew in functional operation at
 # the slow corner, then hold at the fast corner in functional operation and
-# in shift. The last session routes the nets that the repairs changed and
-# keeps every other wire.
+# in shift. A session of its own then routes the nets that the repairs
+# changed and keeps every other wire.
 #
-# Environment: HCE_ECO_STEP (extract, repair or report), HCE_ECO_IN and
-# HCE_ECO_OUT (database file names in the results folder), HCE_ECO_MODE
-# (func or shift), HCE_ECO_ROUTE (1 in the last session),
-# HCE_ECO_SETUP_MARGIN, HCE_ECO_HOLD_MARGIN and HCE_ECO_GUARD_SLACK (ps),
-# HCE_ECO_GUARD (file of guarded nets), CORNERS (the session's one corner).
+# Environment: HCE_ECO_STEP (extract, repair, route or report), HCE_ECO_IN
+# and HCE_ECO_OUT (database file names in the results folder), HCE_ECO_MODE
+# (func or shift), HCE_ECO_SETUP_MARGIN, HCE_ECO_HOLD_MARGIN and
+# HCE_ECO_GUARD_SLACK (ps), HCE_ECO_GUARD (file of guarded nets),
+# HCE_ECO_PINLESS (file of nets rerouted for DRT-1231), CORNERS (the
+# session's one corner).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(HCE_ECO_IN)
@@ -38,10 +39,76 @@ source $::env(HCE_ROOT)/flow/final.tcl
 source $::env(HCE_ROOT)/flow/eco_route.tcl
 set_wire_rc -clock -layer M5
 
+# ROUTING
+# The router's first three passes leave every net that still has its
+# wires, and later passes touch one only at a violation, so the guides can
+# stay. A pin without access (DRT-1231) stops the router, on nets that the
+# repairs did not touch: the net is added to the list and the session
+# fails, and the next session starts again from the repaired database with
+# the wires of every listed net removed. Run 15 routed again in the failed
+# session and stopped at 704 violations, where run 14's fresh session
+# routed clean.
+if {$step eq "route"} {
+    set pinless_file $::env(HCE_ECO_PINLESS)
+    set pinless {}
+    if {[file exists $pinless_file]} {
+        set channel [open $pinless_file]
+        set pinless [split [string trim [read $channel]] \n]
+        close $channel
+    }
+    foreach name $pinless {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "ECO: $pinless_file names $name, which is not a net"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "ECO: [llength $pinless] nets rerouted for DRT-1231: $pinless"
+
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unrouted
+        }
+    }
+    puts "ECO: $unrouted nets to route"
+    if {$unrouted > 0} {
+        set net [route_once $::env(REPORTS_DIR)/5_eco_drc.rpt]
+        if {$net ne ""} {
+            set channel [open $pinless_file a]
+            puts $channel $net
+            close $channel
+            error "ECO: DRT-1231 on net $net, which the next session routes again"
+        }
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+
+    # The database is written before extraction, which drops the router's
+    # patches. Run 07 lost them and showed 11,600 V1 enclosure markers.
+    write_db $::env(RESULTS_DIR)/$::env(HCE_ECO_OUT)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$::env(HCE_ECO_OUT).spef
+    exit
+}
+
 set corner [lindex $::env(CORNERS) 0]
 if {[llength $::env(CORNERS)] != 1} {
     error "ECO: a session loads exactly one corner, not '$::env(CORNERS)'"
 }
+
+# PARASITICS
+# Every net keeps its extracted wires, and a net that a repair changes is
+# estimated from the placement. With no estimate loaded, the resizer timed
+# changed nets with no wire at all (EST-0027): run 15's setup session ended
+# at +10.48 ps and the routed block at +0.67 ps.
+estimate_parasitics -placement
 read_spef $spef_in
 
 # CONSTRAINTS
@@ -124,12 +191,9 @@ if {$hold_session} {
 if {!$hold_session} {
     write_guard $::env(HCE_ECO_GUARD) $::env(HCE_ECO_GUARD_SLACK)
 }
-if {!$repair && (!$::env(HCE_ECO_ROUTE) || [design_is_routed])} {
-    puts "ECO: nothing to repair or route"
+if {!$repair} {
+    puts "ECO: nothing to repair"
     file copy -force $::env(RESULTS_DIR)/$::env(HCE_ECO_IN) $::env(RESULTS_DIR)/$::env(HCE_ECO_OUT)
-    if {$::env(HCE_ECO_ROUTE)} {
-        file copy -force $spef_in $::env(RESULTS_DIR)/$::env(HCE_ECO_OUT).spef
-    }
     exit
 }
 
@@ -163,7 +227,7 @@ proc net_signatures {block} {
 # legalizer moved an AO22x1 that the slew repair had made an AO22x2 by one
 # site, which signoff's frozen check counts as a moved cell.
 set changed_nets [dict create]
-proc repair_round {label repair} {
+proc repair_round {label repair {finish {}}} {
     set block [ord::get_db_block]
     set before [net_signatures $block]
     set masters [dict create]
@@ -172,37 +236,59 @@ proc repair_round {label repair} {
     }
 
     global_route -start_incremental
-    uplevel #0 $repair
 
     # A cell that grew and now overlaps a neighbour gets its old master back,
-    # since it would have to move.
-    set grown {}
-    set others {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $masters $name]} {
-            continue
+    # since it would have to move, and the repair runs again with that cell
+    # kept from resizing, so that it finds another fix. In run 15 the setup
+    # repair reported +10.50 ps with one cell grown, which was then reverted.
+    set held {}
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        uplevel #0 $repair
+        set grown {}
+        set others {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $masters $name]} {
+                continue
+            }
+            if {[[$inst getMaster] getWidth] > [[dict get $masters $name] getWidth]} {
+                lappend grown $inst
+            }
+            lappend others $inst
         }
-        if {[[$inst getMaster] getWidth] > [[dict get $masters $name] getWidth]} {
-            lappend grown $inst
+        set reverted {}
+        foreach inst $grown {
+            set box [$inst getBBox]
+            foreach other $others {
+                set near [$other getBBox]
+                if {$other ne $inst && [$near yMin] < [$box yMax] && [$box yMin] < [$near yMax]
+                    && [$near xMin] < [$box xMax] && [$box xMin] < [$near xMax]
+                    && ![[$other getMaster] isFiller]} {
+                    $inst swapMaster [dict get $masters [$inst getName]]
+                    lappend reverted [$inst getName]
+                    break
+                }
+            }
         }
-        lappend others $inst
-    }
-    set reverted 0
-    foreach inst $grown {
-        set box [$inst getBBox]
-        foreach other $others {
-            set near [$other getBBox]
-            if {$other ne $inst && [$near yMin] < [$box yMax] && [$box yMin] < [$near yMax]
-                && [$near xMin] < [$box xMax] && [$box xMin] < [$near xMax]
-                && ![[$other getMaster] isFiller]} {
-                $inst swapMaster [dict get $masters [$inst getName]]
-                incr reverted
-                break
+        puts "ECO: $label repair pass $pass grew [llength $grown] cells,\
+            [llength $reverted] of them back to their old size: $reverted"
+        if {![llength $reverted]} {
+            break
+        }
+        foreach name $reverted {
+            set inst [$block findInst $name]
+            if {![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend held $inst
             }
         }
     }
-    puts "ECO: $label repair grew [llength $grown] cells, $reverted of them back to their old size"
+    uplevel #0 $finish
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+    puts [format "ECO: %s round leaves worst setup %.2f ps, worst hold %.2f ps before routing" $label \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -230,6 +316,46 @@ proc repair_round {label repair} {
     }
     puts "ECO: $label repair leaves $changed nets to route again"
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${::mode}_${::corner}_$label.rpt
+}
+
+# SLOW LONG NETS
+# repair_design places repeaters by a Steiner estimate of each wire, which
+# can keep a long net within the slew limit that the extraction puts over
+# it. It then grows the driver, which cannot move and gets its old size
+# back. In run 15 this left scan_out_14_buffered, 150 um from its gate to
+# the port buffer, at 0.3208 ns at SS. A load pin still over the limit gets
+# a buffer halfway between its driver and itself.
+proc split_slow_nets {} {
+    set report [with_output_to_variable text {
+        report_check_types -max_slew -violators
+    }]
+    set split 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+            continue
+        }
+        set load [sta::find_pin $name]
+        if {$load eq "NULL" || ![sta::Pin_is_load $load] || [sta::Pin_is_top_level_port $load]} {
+            puts "ECO: $name is over the slew limit and is not a load pin, left to repair_design"
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $load]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            puts "ECO: $name is over the slew limit on a net without a driving cell, left to repair_design"
+            continue
+        }
+        lassign [$iterm getAvgXY] ok load_x load_y
+        lassign [$driver getAvgXY] ok driver_x driver_y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set x [expr {($load_x + $driver_x) / 2.0 / $dbu}]
+        set y [expr {($load_y + $driver_y) / 2.0 / $dbu}]
+        insert_buffer -load_pins $load -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
+            -buffer_name slew_split -net_name slew_split
+        puts [format "ECO: %s split at (%.1f, %.1f) um" $name $x $y]
+        incr split
+    }
+    puts "ECO: $split slow nets split"
 }
 
 # GUARDED NETS
@@ -263,7 +389,7 @@ if {$repair} {
         repair_round setup [list apply {{margin} {
             repair_design -slew_margin 20 -cap_margin 20 -verbose
             repair_timing -setup -verbose -setup_margin $margin -skip_buffer_removal
-        }} $::env(HCE_ECO_SETUP_MARGIN)]
+        }} $::env(HCE_ECO_SETUP_MARGIN)] split_slow_nets
     }
 
     # Hold buffers can leave a long wire behind a small cell. Run 08's shift
@@ -281,38 +407,4 @@ if {$repair} {
     }
 }
 
-if {!$::env(HCE_ECO_ROUTE)} {
-    write_db $::env(RESULTS_DIR)/$::env(HCE_ECO_OUT)
-    exit
-}
-
-# ROUTING
-# The router's first three passes leave every net that still has its
-# wires, and later passes touch one only at a violation, so the guides can
-# stay. Run 13 saw two million violations when the block had been
-# extracted in the same session.
-write_db $::env(RESULTS_DIR)/[file rootname $::env(HCE_ECO_OUT)]_unrouted.odb
-set unrouted 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
-    }
-}
-puts "ECO: $unrouted nets to route"
-set pinless [route_changed_nets $::env(REPORTS_DIR)/5_eco_drc.rpt]
-puts "ECO: [llength $pinless] nets rerouted for DRT-1231: $pinless"
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# The database is written before extraction, which drops the router's
-# patches. Run 07 lost them and showed 11,600 V1 enclosure markers.
 write_db $::env(RESULTS_DIR)/$::env(HCE_ECO_OUT)
-
-set spef_out $::env(RESULTS_DIR)/$::env(HCE_ECO_OUT).spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef_out
-read_spef $spef_out
-eco_report "after repair"
