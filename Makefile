@@ -80,7 +80,7 @@ cts: place
 # can be judged there before the long detailed route.
 grt: cts
 	@$(STAGE) --name grt --stamp $(STAMPS)/grt.sha256 \
-	    --inputs $(STAMPS)/cts_shift.sha256 flow/route.mk \
+	    --inputs $(STAMPS)/cts_shift.sha256 flow/route.mk flow/clock_trim.tcl flow/skew_schedule.csv \
 	    --settings ROUTE_CORES=$(ROUTE_CORES) \
 	    --outputs $(RESULTS)/5_1_grt.odb \
 	    -- $(ROUTE_ORFS) do-5_1_grt

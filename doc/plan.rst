@@ -582,8 +582,20 @@ insertion delay at most 350 ps, skew at most 80 ps among the registers, no
 offset beyond 120 ps, and every scheduled pin within 15 ps of its target.
 The stage aims every macro within 5 ps of its target at the placement
 estimate. Routing then moved the macros by -8.3 to +6.9 ps against the
-registers in run 11, with no relation to the length of their tap wires, and
-every scheduled pin ended within 11.2 ps of its target.
+registers in run 11, and every scheduled pin ended within 11.2 ps of its
+target. In run 15 it moved them by -10.4 to +16.2 ps, the most where the
+wire from the tap is over 80 um long (four TX macros), and TX bank 4 ended
+16.0 ps late. On run 15's global routes 15 of the 16 macros were within 5
+ps of their routed arrival and one within 10.2 ps, so the global route
+stage trims each macro that is more than 3 ps off there
+(``flow/clock_trim.tcl``). It tries each size of the macro's leaf buffer
+(BUFx10 to BUFx24) and of its delay stages (BUFx2 to BUFx5), and for a
+macro still early a delay stage in front of the leaf, and keeps whatever
+brings the macro nearest its target. A BUFx8 leaf is not tried, because it
+reached 72 ps of slew at SS at the macro pins, about 55 ps at TT against
+signoff's clock-pin limit of 60 ps. With BUFx8 allowed, a trial on run 15's
+global routes took the TX macros from -41.6 to -26.1 ps against the
+registers to -35.2 to -29.3 ps, with 11 cells resized, in about 20 minutes.
 The table of the last recorded run is kept in ``runs/skew_schedule.csv``.
 
 Timing repair
@@ -632,7 +644,7 @@ one mode and one corner:
 =========== ===== ====== ====================================================
 session     mode  corner repair
 =========== ===== ====== ====================================================
-setup       func  SS     slew, capacitance and fanout, then setup to 10 ps
+setup       func  SS     slew, capacitance and fanout, then setup to 15 ps
 hold        func  FF     hold to 10 ps, then slew, capacitance and fanout
 shift       shift FF     hold to 10 ps, then slew, capacitance and fanout
 report      both  SS, FF none, four sessions that time the routed result
@@ -670,8 +682,9 @@ the east edge to the port buffer on the north edge, at 0.3208 ns at SS. The
 setup session therefore ends by splitting every net whose load pin is still
 over the limit with a BUFx4 halfway between driver and load.
 
-The block must keep 5 ps of setup and hold at signoff, and the ECO repairs
-to 10 ps. Every net keeps its extracted wires in a repair session, and a
+The block must keep 5 ps of setup and hold at signoff. The ECO repairs
+setup to 15 ps and hold to 10 ps, since a changed net is timed with its
+placement estimate until it is routed. Every net keeps its extracted wires in a repair session, and a
 net that the repair changes is timed with the placement estimate. Without
 that estimate loaded, the resizer timed changed nets with no wire at all
 (EST-0027), and run 15's setup session ended at +10.48 ps where signoff
