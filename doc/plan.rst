@@ -683,12 +683,22 @@ setup session therefore ends by splitting every net whose load pin is still
 over the limit with a BUFx4 halfway between driver and load.
 
 The block must keep 5 ps of setup and hold at signoff. The ECO repairs
-setup to 15 ps and hold to 10 ps, since a changed net is timed with its
-placement estimate until it is routed. Every net keeps its extracted wires in a repair session, and a
-net that the repair changes is timed with the placement estimate. Without
-that estimate loaded, the resizer timed changed nets with no wire at all
-(EST-0027), and run 15's setup session ended at +10.48 ps where signoff
-read +0.67 ps. Cells that a repair leaves unchanged are locked while the
+setup to 15 ps and hold to 10 ps. Every net keeps its extracted wires in a
+repair session, and a net that the repair changes is timed with the
+placement estimate. Without that estimate loaded, the resizer timed
+changed nets with no wire at all (EST-0027), and run 15's setup session
+ended at +10.48 ps where signoff read +0.67 ps. The estimate itself ranged
+from 0.63 to 1.30 times the extraction (10th to 90th percentile of the
+nets of run 15's routed block), and the repair favours the changes whose
+estimate gains most. In run 17 a pin swap moved a context macro's read
+data net, estimated at 8.2 fF where its wire has 15.8 fF, and the setup
+session read +17.8 ps at ``rx.context_loop.write_context[55]`` where the
+routed block had +2.5 ps. The setup repair therefore swaps no pins, and
+after each pass the extraction is read again, which puts the old wire back
+on every net whose pins kept their names, so that a resized or VT-swapped
+cell is timed with its real wires. Setup is repaired again, three passes at
+most, until it holds the margin there. On run 15's block this ended at
++15.67 ps on the extraction, and +20.9 ps at ``write_context[55]``. Cells that a repair leaves unchanged are locked while the
 new ones are legalized, and every net whose pins changed loses its wires
 inside an incremental global route. A route session of its own then routes
 only those nets. The router's first three passes leave every net that

@@ -386,10 +386,30 @@ if {$repair} {
         # margin it found only three of them in a trial on run 09's block, so
         # it repairs with a margin of 20%. Buffers are kept, since the frozen
         # check holds every cell of the routed block in its place.
-        repair_round setup [list apply {{margin} {
+        #
+        # A net that the repair changes is timed with its placement estimate,
+        # which ranged from 0.63 to 1.30 times the extraction (10th to 90th
+        # percentile) on run 15's routed block, and the repair favours the
+        # changes whose estimate gains most. In run 17 a pin swap moved a
+        # context macro's read data net, estimated at 8.2 fF where its wire
+        # has 15.8 fF, and the session read +17.8 ps at
+        # rx.context_loop.write_context[55] where the routed block had
+        # +2.5 ps. Pins are therefore not swapped, and after each repair the
+        # extraction is read again, which puts the old wire back on every net
+        # whose pins kept their names (resized and swapped cells), and setup
+        # is repaired again until it holds its margin there.
+        repair_round setup [list apply {{margin spef} {
             repair_design -slew_margin 20 -cap_margin 20 -verbose
-            repair_timing -setup -verbose -setup_margin $margin -skip_buffer_removal
-        }} $::env(HCE_ECO_SETUP_MARGIN)] split_slow_nets
+            for {set pass 1} {$pass <= 3} {incr pass} {
+                repair_timing -setup -verbose -setup_margin $margin -skip_buffer_removal -skip_pin_swap
+                read_spef $spef
+                set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+                puts [format "ECO: setup pass %d leaves %.2f ps on the extraction" $pass $worst]
+                if {$worst >= $margin} {
+                    break
+                }
+            }
+        }} $::env(HCE_ECO_SETUP_MARGIN) $spef_in] split_slow_nets
     }
 
     # Hold buffers can leave a long wire behind a small cell. Run 08's shift
