@@ -653,7 +653,13 @@ report      both  SS, FF none, four sessions that time the routed result
 The rule for hold is that it never spends functional setup. A hold session
 does not see setup at SS, so the setup session lists every net whose driver
 has less than 50 ps of functional setup slack at SS, and the hold sessions
-leave those nets alone. Their hold buffer (BUFx2) adds about 13 ps at FF
+leave those nets alone. A scan input on such a net is the exception: an SI
+pin has no functional path, and its own setup paths are the chain's, with
+nanoseconds to spare in every mode, so a hold session ends by putting a
+BUFx2 in front of every SI pin still under the hold margin. It loads the
+shared net with one input pin. In run 18 the guard left
+``tx.lookup.written_context[45]/SI`` at +2.98 ps after the functional hold
+session, and one such buffer took the session to +10.00 ps. Their hold buffer (BUFx2) adds about 13 ps at FF
 and 26 to 37 ps at SS. Run 12 lacked this and put a 45 ps shift hold buffer on the
 ``rxh_ready`` input, which then missed setup at SS by 4.5 ps.
 

@@ -358,6 +358,46 @@ proc split_slow_nets {} {
     puts "ECO: $split slow nets split"
 }
 
+# SCAN INPUTS
+# The setup guard keeps a whole net from hold repair, so a scan input whose
+# chain net also feeds a path with little setup slack keeps its hold miss
+# (run 18: tx.lookup.written_context[45]/SI at +2.98 ps after the
+# functional hold session). An SI pin has no functional path, and its own
+# setup paths are the chain's, with nanoseconds to spare in every mode, so
+# a scan input still under the hold margin gets a hold buffer of its own in
+# front of it, which loads the shared net with one input pin.
+proc buffer_scan_inputs {margin} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set added 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set pins {}
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -slack_max $margin] {
+            set pin [$path_end pin]
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne "NULL" && [[$iterm getMTerm] getName] eq "SI"
+                && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                lappend pins $pin
+            }
+        }
+        if {![llength $pins]} {
+            break
+        }
+        foreach pin $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            set net [$iterm getNet]
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            lassign [$iterm getAvgXY] ok x y
+            insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name scan_hold -net_name scan_hold
+            $net setDoNotTouch $held
+            incr added
+        }
+    }
+    puts "ECO: $added hold buffers in front of scan inputs"
+}
+
 # GUARDED NETS
 set guarded {}
 if {$hold_session} {
@@ -376,7 +416,8 @@ if {$hold_session} {
 if {$repair} {
     remove_fillers
     if {$hold_session} {
-        repair_round hold [list repair_timing -hold -verbose -hold_margin $::env(HCE_ECO_HOLD_MARGIN)]
+        repair_round hold [list repair_timing -hold -verbose -hold_margin $::env(HCE_ECO_HOLD_MARGIN)] \
+            [list buffer_scan_inputs $::env(HCE_ECO_HOLD_MARGIN)]
     } else {
         # The setup session starts from the routed block, so it repairs the
         # electrical limits first, before any net has changed. In run 09 eight
