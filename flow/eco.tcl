@@ -324,7 +324,10 @@ proc repair_round {label repair {finish {}}} {
 # it. It then grows the driver, which cannot move and gets its old size
 # back. In run 15 this left scan_out_14_buffered, 150 um from its gate to
 # the port buffer, at 0.3208 ns at SS. A load pin still over the limit gets
-# a buffer halfway between its driver and itself.
+# a buffer halfway between its driver and itself. A buffer and its net must
+# not share a name: in run 18 insert_buffer numbered both slew_split15113,
+# and the netlist, with a cell and a wire of one name, stopped Yosys in
+# signoff's gate simulation and frozen check.
 proc split_slow_nets {} {
     set report [with_output_to_variable text {
         report_check_types -max_slew -violators
@@ -351,7 +354,7 @@ proc split_slow_nets {} {
         set x [expr {($load_x + $driver_x) / 2.0 / $dbu}]
         set y [expr {($load_y + $driver_y) / 2.0 / $dbu}]
         insert_buffer -load_pins $load -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
-            -buffer_name slew_split -net_name slew_split
+            -buffer_name slew_split -net_name slew_split_net
         puts [format "ECO: %s split at (%.1f, %.1f) um" $name $x $y]
         incr split
     }
@@ -390,7 +393,7 @@ proc buffer_scan_inputs {margin} {
             lassign [$iterm getAvgXY] ok x y
             insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name scan_hold -net_name scan_hold
+                -buffer_name scan_hold -net_name scan_hold_net
             $net setDoNotTouch $held
             incr added
         }
