@@ -27,18 +27,25 @@ the 5 ps that the flow aims to keep. A change to the ECO that raised it to
 +7.1 ps on run 11's routed block broke setup at SS elsewhere (run 12) and
 was reverted (`runs/13_clean_signoff.rst`).
 
-The flow on the main branch now builds run 15's design, and the tag `v1.1`
-rebuilds run 11's. Run 15 (`runs/17_clean_signoff_1_2.rst`), `make signoff` from a clean
-clone of cef1956 with the ECO's files of cc925c0, adds 41 islands of spare
-cells (533 cells, 76.5 um2), an ECO that loads one mode and one corner a
-session and routes only the nets that it changed, and signoff's frozen
-check of the ECO (297 cells added, 28 resized, none moved, 962 nets
-rerouted). It is not signed off: SIGNOFF FAIL on one data pin at 0.3208 ns
-of slew at SS (limit 0.32 ns), the skew schedule check failed by 1.0 ps on
-TX bank 4 and by 0.7 ps of skew, and setup at SS is +0.67 ps. Release 1.2
-is therefore not cut, and release 1.1 stays the signed-off design. Two
-spare inverters were put into a net of run 15's final database in metal
-only, and signoff's frozen check kept every base layer
+Run 18 (`runs/20_clean_signoff_run18.rst`), `make signoff` from a clean
+clone of ada70dd with the ECO of 9d08818, in 242 minutes, keeps the 5 ps margin in every mode at every corner at
+signoff's extraction (setup at SS +20.08 ps, hold +8.23 ps at worst, shift
+at FF), the ECO agrees with signoff to 0.01 ps on every hold figure and on
+functional setup, and the skew schedule check passes for the first time
+since run 11 (all 32 pins within -6.0 to +12.0 ps, skew 74.3 ps), after a
+trim of the macro clock leaves on the global routes. It ends in SIGNOFF
+FAIL all the same: the ECO's slew split gave a buffer and a net one name,
+which stopped the checks that read the netlist and the scan shift
+simulation. On a copy of the final database with that net renamed, those signoff
+checks passed. Release 1.2 is therefore
+not cut, and release 1.1 stays the signed-off design. The main branch also
+holds two ECO fixes made after run 18 and not yet run clean: the slew and
+hold buffers' nets are named apart from the buffers, and each hold session
+puts a buffer of its own in front of an SI pin still under the hold margin.
+Run 15 (`runs/17_clean_signoff_1_2.rst`) and run 17
+(`runs/19_eco_estimates.rst`) record the ECO's earlier gaps against
+signoff. Two spare inverters were put into a net of run 15's final
+database in metal only, and signoff's frozen check kept every base layer
 (`runs/18_spare_use.rst`).
 
 Release 1.1 (tag `v1.1`, commit ccecfdd) is run 11's design, and
@@ -102,7 +109,7 @@ needs Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (in
 | `make ci` | the test command: the four-state reset check, the flow through global placement with the floorplan rules, the model tests, signoff's lock, design, bench, coverage and mutants checks, and `signoff run --early` on the placed database |
 | `make reset-x` | Icarus simulation in which no control output may be unknown once each reset has acted; it must also refuse a core that is never reset |
 | `make synth`, `make floorplan`, `make place` | the flow stages up to placement; each is redone only when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trees with the skew schedule and the repair in both modes, global and detailed routing, the timing ECO on the routed database (one mode and one corner a session, routing only the nets that it changed), and the final database with its GDS in `build/hce/` |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trees with the skew schedule and the repair in both modes, global routing with a trim of the context macros' clock leaves, detailed routing, the timing ECO on the routed database (one mode and one corner a session, routing only the nets that it changed), and the final database with its GDS in `build/hce/` |
 | `make check-floorplan` | holds the placed design and the flow's settings to the floorplan and scan rules |
 | `make scan-shift` | shifts a random pattern through every chain of the final netlist (Verilator); it must also refuse `scan_mode` held at 0 |
 | `make targets` | hold-buffer share, SLVT share and outline of the final database, and the static drop per rail from the last signoff run |
@@ -119,23 +126,17 @@ outside the checkout.
 
 ## Open items
 
-- `signoff/pending` holds run 15's misses: the slew at
-  `scan_out_14_port_buffer/A` (0.3208 ns at SS in both modes, at the end of
-  a 150 um net) and the skew schedule (TX bank 4 at +16.0 ps, limit 15 ps,
-  skew 80.7 ps, limit 80 ps).
-- Setup at SS is +0.67 ps in run 15, under the 5 ps that the ECO aims to
-  leave. Its setup session reached +10.48 ps, and the loss after the hold
-  sessions and the route was not traced. The setup guard keeps a whole net
-  from hold repair, which also blocks buffers on branches with nanoseconds
-  of setup (an SI pin stayed at +2.77 ps in the functional hold session).
-- The ECO's timing agrees with signoff's to 0.01 ps in functional operation
-  at SS and FF, but not in shift (hold at SS +0.72 against +17.44 ps, at FF
-  +9.60 against +6.42 ps).
-- When the router stops on a pin without access, the ECO routes again in
-  the same session. In run 15 that second route stood at 704 router
-  markers on clock nets (their non-default spacing to the rails), which
-  signoff's routing and DRC checks passed, and cost about 30 minutes. The
-  same retry in a fresh session routed clean in run 14.
+- Release 1.2 is not cut. The fault that failed run 18 (a buffer and a net
+  of one name) is fixed on the main branch, with the SI hold buffers of the
+  hold sessions, and neither has been through a clean run.
+- Each stop of the ECO's route on a pin without access (DRT-1231) costs a
+  whole route in a fresh session, about 40 minutes. Run 18 met two, and its
+  ECO took 108 minutes. The pins are not known before the route.
+- The clock trim at global route takes about 24 minutes.
+- The ECO's shift setup counts the clock gates' SE pins, which signoff
+  does not count as setup (6,509.66 against 7,024.71 ps at SS in run 18).
+- The setup guard keeps a whole net from hold repair. Only SI pins get a
+  buffer of their own past it.
 - One mutant survives (the undo-log reservation bit in unpack). The release
   buffer's reservation is never below the undo log's, so no test can show
   it.
