@@ -151,4 +151,5 @@ handoff     5.0     5.2
 
 The global route stage grew by the clock trim's 24 minutes, and the ECO by
 two extra routes. Not run: ``signoff run --release``, because the verdict
-was FAIL, and ``make scan-shift`` on the renamed copy @SCAN@.
+was FAIL. ``scripts/scan_shift.py`` on the renamed copy passed (16
+chains, 14,373 flops, longest 1,010).
