@@ -15,32 +15,32 @@ from a register, so no path runs from port to port. Behaviour at the ports
 and registers is given in Muphrid-HCE interface, and the formats, pipelines
 and floorplan in Muphrid-HCE specification.
 
-Status at run 11
-----------------
+Status at run 19 (release 1.2)
+------------------------------
 
-Every figure in this section is from run 11, a ``make signoff`` from a
-clean checkout of commit 65558e9 (RTL of commit cf61995), with slack at
+Every figure in this section is from run 19, a ``make signoff`` from a
+clean clone of commit bd2452d (RTL of commit cf61995), with slack at
 signoff's extraction, 5% OCV and the specification's uncertainty. When a
 later run is recorded, this section is replaced as a whole. The other
 sections give rules and design facts that do not change from run to run.
 
-Signoff's verdict is SIGNOFF PASS: 28 checks pass, and six have nothing to
-judge (frozen, antenna, rebuilt, levels, faults, record). Every project
-check passes as well. The thinnest margin is hold at FF into the north DMA
-input registers, +2.3 ps, below the 5 ps that the flow aims to leave; the
-cause is given in the margin table below.
+Signoff's verdict is SIGNOFF PASS: 29 checks pass, and five have nothing to
+judge (antenna, rebuilt, levels, faults, record). ``signoff run --release``
+on the same database passes as well, and every project check passes. Every
+mode and corner keeps at least 5 ps of setup and of hold, the margin that
+the plan leaves for a parent that times the block flat.
 
 =============================== ====================== ============================================== ======
-item                            limit                  run 11                                         state
+item                            limit                  run 19                                         state
 =============================== ====================== ============================================== ======
-port registers against the mean 47.05 / 50 / 100 ps    clk_core 31.3, clk_hst 11.8, clk_fab 6.1 ps    met
+port registers against the mean 47.05 / 50 / 100 ps    clk_core 31.9, clk_hst 11.0, clk_fab 6.3 ps    met
                                                        at SS
-clk_core insertion delay        at most 350 ps         335.5 ps                                       met
-skew outside the schedule       at most 80 ps          72.5 ps                                        met
-scheduled macro clock pins      within 15 ps of table  32 of 32 within, -11.2 to +10.4 ps             met
-data pin slew, SS               at most 0.32 ns        0 pins over, worst 0.2821 ns                   met
-clock pin slew, TT              at most 60 ps          0 pins over, worst 38.2 ps                     met
-static drop per rail            at most 3%             VDD 1.48%, VSS 1.59% (estimate)                met
+clk_core insertion delay        at most 350 ps         331.2 ps                                       met
+skew outside the schedule       at most 80 ps          74.3 ps                                        met
+scheduled macro clock pins      within 15 ps of table  32 of 32 within, -6.0 to +12.0 ps              met
+data pin slew, SS               at most 0.32 ns        0 pins over, worst 0.2955 ns                   met
+clock pin slew, TT              at most 60 ps          0 pins over, worst 37.0 ps                     met
+static drop per rail            at most 3%             VDD 1.46%, VSS 1.89% (estimate)                met
 DRC, LVS, routing               signoff's bars         pass                                           met
 scan shift                      every chain            16 chains, 14,373 flops, pass                  met
 timing models                   read back once         4 models read back, arcs within the budgets    met
@@ -51,25 +51,21 @@ Margins at each corner, with the endpoint of the worst hold path:
 ===== ====== ========== ======== ==================================================================
 mode  corner setup      hold     worst hold path
 ===== ====== ========== ======== ==================================================================
-func  SS     +10.6 ps   +26.8 ps ``tx.lookup.refresh[793]`` to ``tx.lookup.refresh[535]`` (SI)
-func  TT     +162.5 ps  +14.8 ps ``tx.lookup.refresh[793]`` to ``tx.lookup.refresh[535]`` (SI)
-func  FF     +234.1 ps  +2.3 ps  ``dma_in[559]`` to ``dma_north.data_out[559]``
-shift SS     +6,984 ps  +21.5 ps ``scan_in[7]`` to an undo-log register (SI)
-shift TT     +7,287 ps  +14.8 ps ``tx.lookup.refresh[793]`` to ``tx.lookup.refresh[535]`` (SI)
-shift FF     +7,452 ps  +8.5 ps  ``tx.pack.queue[6].entry_flit[171]`` to ``entry_flit[157]`` (SI)
+func  SS     +17.2 ps   +27.2 ps ``tx.lookup.decision_header[124]`` to ``tx.pack.flit_valid`` (SI)
+func  TT     +162.8 ps  +15.4 ps ``tx.lookup.decision_header[124]`` to ``tx.pack.flit_valid`` (SI)
+func  FF     +230.4 ps  +9.6 ps  ``dma_in[565]`` to ``dma_north.data_out[565]``
+shift SS     +7,025 ps  +27.2 ps ``tx.lookup.decision_header[124]`` to ``tx.pack.flit_valid`` (SI)
+shift TT     +7,309 ps  +15.4 ps ``tx.lookup.decision_header[124]`` to ``tx.pack.flit_valid`` (SI)
+shift FF     +7,472 ps  +7.7 ps  ``scan_in[11]`` to ``rx.release_buffer.gen_entry[11].header_register[40]`` (SI)
 ===== ====== ========== ======== ==================================================================
 
-The +2.3 ps at FF is on the north DMA inputs. The ECO reads its
-constraints before its extraction, so the port budgets took a clk_hst
-reference register that the extraction puts 9 ps after the mean, and the
-ECO judged these paths 9 ps better than signoff does. A parent that holds
-``dma_in`` later than the budget's minimum of 0 ps after the mean arrival
-has more margin here; one that times the block flat should look at these
-paths first.
+The worst setup path at SS runs into ``tx.lookup.read_refresh``. A parent
+that times the block flat should look first at the shift hold paths from
+``scan_in`` and at the north DMA inputs at FF, which are the thinnest.
 
-Output paths keep at least +100.8 ps of setup at SS (``txh_ready``), and
-+32.4 ps of hold in func (``txf_data[1]``) and +13.9 ps in shift
-(``ahb_hrdata[3]``) at FF.
+Output paths keep at least +98.9 ps of setup at SS (``txh_ready``), and
++31.1 ps of hold in func (``txf_data[92]``) and +17.3 ps in shift
+(``ahb_hreadyout``) at FF.
 
 Clock arrival at the registers, from each clock pin, as the mean of early
 and late arrival, over all registers of the clock (mean, then earliest to
@@ -78,35 +74,35 @@ latest). For clk_scan in shift only the mean was taken:
 ================== ========= ======================= ======================= =======================
 clock              registers SS                      TT                      FF
 ================== ========= ======================= ======================= =======================
-clk_core           13,123    296.0 (263.0 to 335.5)  219.8 (190.1 to 255.3)  177.9 (149.9 to 211.5)
-clk_hst            1,155     203.4 (196.0 to 215.2)  151.5 (144.1 to 164.2)  123.2 (114.7 to 137.0)
-clk_fab            101       151.8 (147.7 to 157.9)  110.6 (107.4 to 114.9)  87.7 (84.9 to 91.1)
-clk_scan, shift    14,379    352.0                   256.6                   204.5
-TX macros, func    16 pins   267.6 (254.8 to 276.4)  200.7 (193.8 to 213.6)  163.3 (157.1 to 177.9)
-RX macros, func    16 pins   229.5 (224.9 to 234.2)  169.1 (164.0 to 175.5)  135.8 (130.6 to 143.1)
+clk_core           13,123    291.2 (256.9 to 331.2)  216.2 (186.4 to 252.2)  174.7 (147.5 to 208.8)
+clk_hst            1,155     204.6 (194.2 to 215.6)  152.7 (142.2 to 164.4)  124.1 (113.6 to 136.6)
+clk_fab            101       150.8 (146.9 to 157.0)  109.6 (106.6 to 114.0)  86.8 (84.2 to 90.2)
+clk_scan, shift    14,379    339.5                   247.3                   195.9
+TX macros, func    16 pins   262.1 (255.2 to 269.5)  196.7 (188.2 to 210.2)  160.2 (150.5 to 177.0)
+RX macros, func    16 pins   224.3 (217.6 to 233.2)  165.9 (158.6 to 171.9)  133.7 (126.4 to 140.9)
 ================== ========= ======================= ======================= =======================
 
-Figures are in ps. The static drop leaves the parent 1.52% on VDD and 1.41%
-on VSS (10.6 and 9.9 mV of 0.7 V).
+Figures are in ps. The static drop leaves the parent 1.54% on VDD and 1.11%
+on VSS (10.8 and 7.8 mV of 0.7 V).
 
-Power over the full-rate workload is 149.9 mW at TT in run 11, by signoff's
+Power over the full-rate workload is 150.1 mW at TT in run 19, by signoff's
 groups. The macro group holds the macro model's own power (5.86 mW a macro
 from its typical view, mostly internal) and, on top of it, the 1.5 mW a
 macro that the specification counts. The static drop above is computed
-with that sum, 7.37 mW a macro, so it is more than the specification's
+with that sum, 7.36 mW a macro, so it is more than the specification's
 1.5 mW a macro alone. The parent should take the two supplies' currents
 separately:
 
 ====================== ========== =============== ==========================================
 group                  power (mW) current (mA)    holds
 ====================== ========== =============== ==========================================
-standard cells         32.2       46.0            clock 8.4, sequential 11.7, combinational 12.0
+standard cells         32.4       46.2            clock 8.5, sequential 11.8, combinational 12.1
 context macros         117.7      168.2           model 93.7, counted 24.0 (16 x 1.5)
-total                  149.9      214.2
+total                  150.1      214.4
 ====================== ========== =============== ==========================================
 
-Currents are at the 0.7 V supply. By kind, internal power is 110.1 mW,
-switching 13.7 mW and leakage 2.1 mW, which with the 24.0 mW counted for
+Currents are at the 0.7 V supply. By kind, internal power is 110.2 mW,
+switching 13.8 mW and leakage 2.1 mW, which with the 24.0 mW counted for
 the macros make the total. The macro figures are estimates.
 
 Pins

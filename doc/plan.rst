@@ -659,8 +659,9 @@ nanoseconds to spare in every mode, so a hold session ends by putting a
 BUFx2 in front of every SI pin still under the hold margin. It loads the
 shared net with one input pin. In run 18 the guard left
 ``tx.lookup.written_context[45]/SI`` at +2.98 ps after the functional hold
-session, and one such buffer took the session to +10.00 ps. Their hold buffer (BUFx2) adds about 13 ps at FF
-and 26 to 37 ps at SS. Run 12 lacked this and put a 45 ps shift hold buffer on the
+session, and one such buffer took the session to +10.00 ps. Run 19 put in
+that buffer, and the thinnest hold at signoff was then +7.72 ps (shift, FF).
+Their hold buffer (BUFx2) adds about 13 ps at FF and 26 to 37 ps at SS. Run 12 lacked this and put a 45 ps shift hold buffer on the
 ``rxh_ready`` input, which then missed setup at SS by 4.5 ps.
 
 A functional input is a hold endpoint in shift because the kit's SDFH

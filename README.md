@@ -12,50 +12,33 @@ in eight 128x64 register-file macros. A 576-bit host DMA bus crosses the block
 through two register stages, and registers and counters sit behind AHB-Lite.
 The block is one flat level, `hce`, in ASAP7 at 1.0625 GHz.
 
-![Routed block: TX lane north (red), RX lane south (blue), CSR (green), DMA stages (purple), other logic and repair buffers (grey), context macros (dark), routed clock nets (black)](runs/pictures/routed.png)
+![Routed block: TX lane north (red), RX lane south (blue), CSR (green), DMA stages (purple), other logic and repair buffers (grey), spare-cell islands (orange), context macros (dark), routed clock nets (black)](runs/pictures/routed_1_2.png)
 
-The design is signed off by run 11: `make signoff` from a clean checkout
-of commit 65558e9 (RTL frozen at cf61995), with an empty build folder, to
-GDS, the ECO, `signoff run signoff/hce.toml --record`, the hand-off views
-and the project's checks, in 166 minutes. `signoff run` gives SIGNOFF PASS
-(28 checks pass, six have nothing to judge), and every project check
-passes, among them the skew schedule (all 32 macro clock pins within
-11.2 ps of their table arrival). Before the signoff step the checkout was
-moved to commit ccecfdd, which only empties the pending list. The thinnest
-margin is hold at FF into the north DMA input registers, +2.3 ps, under
-the 5 ps that the flow aims to keep. A change to the ECO that raised it to
-+7.1 ps on run 11's routed block broke setup at SS elsewhere (run 12) and
-was reverted (`runs/13_clean_signoff.rst`).
+The design is signed off by run 19 (`runs/21_release_1_2.rst`): `make
+signoff` from a clean clone of commit bd2452d (RTL frozen at cf61995),
+with an empty build folder, to GDS, the ECO, `signoff run signoff/hce.toml
+--record`, the hand-off views and the project's checks, in 214 minutes.
+`signoff run` gives SIGNOFF PASS (29 checks pass, five have nothing to
+judge), `signoff run --release` on the same database passes too, and every
+project check passes. Every mode and corner keeps at least 5 ps of setup
+and of hold at signoff's extraction: setup at SS is +17.24 ps and the
+thinnest hold is +7.72 ps (shift, FF). The ECO on the routed database
+times as signoff does (hold in both modes and functional setup within
+0.01 ps), routes only the nets that it changed (signoff's frozen check:
+300 cells added, 21 resized, none moved, 988 nets rerouted, placement,
+pins, outline and clock tree unchanged), and the block holds 41 islands of
+spare cells (533 cells, 76.5 um2) for a metal-only fix. Two spare
+inverters were put into a net of run 15's final database in metal only,
+and signoff's frozen check kept every base layer (`runs/18_spare_use.rst`).
 
-Run 18 (`runs/20_clean_signoff_run18.rst`), `make signoff` from a clean
-clone of ada70dd with the ECO of 9d08818, in 242 minutes, keeps the 5 ps margin in every mode at every corner at
-signoff's extraction (setup at SS +20.08 ps, hold +8.23 ps at worst, shift
-at FF), the ECO agrees with signoff to 0.01 ps on every hold figure and on
-functional setup, and the skew schedule check passes for the first time
-since run 11 (all 32 pins within -6.0 to +12.0 ps, skew 74.3 ps), after a
-trim of the macro clock leaves on the global routes. It ends in SIGNOFF
-FAIL all the same: the ECO's slew split gave a buffer and a net one name,
-which stopped the checks that read the netlist and the scan shift
-simulation. On a copy of the final database with that net renamed, those signoff
-checks passed. Release 1.2 is therefore
-not cut, and release 1.1 stays the signed-off design. The main branch also
-holds two ECO fixes made after run 18 and not yet run clean: the slew and
-hold buffers' nets are named apart from the buffers, and each hold session
-puts a buffer of its own in front of an SI pin still under the hold margin.
-Run 15 (`runs/17_clean_signoff_1_2.rst`) and run 17
-(`runs/19_eco_estimates.rst`) record the ECO's earlier gaps against
-signoff. Two spare inverters were put into a net of run 15's final
-database in metal only, and signoff's frozen check kept every base layer
-(`runs/18_spare_use.rst`).
-
-Release 1.1 (tag `v1.1`, commit ccecfdd) is run 11's design, and
-`signoff run --release` on it gives SIGNOFF PASS
-(`runs/14_release_1_1.rst`). Release 1.0 (tag `v1.0`, commit 5498ca2) is
-the earlier run 09, which is not signed off.
+Release 1.2 (tag `v1.2`, commit bd2452d) is run 19's design. Release 1.1
+(tag `v1.1`, commit ccecfdd) is run 11's design, also signed off
+(`runs/14_release_1_1.rst`), and release 1.0 (tag `v1.0`, commit 5498ca2)
+is the earlier run 09, which is not signed off.
 
 ## Targets
 
-Figures are from run 11 (commit 65558e9). Slack is at signoff's
+Figures are from run 19 (commit bd2452d). Slack is at signoff's
 extraction, with 5% OCV and the specification's uncertainty. Paths through
 the context macros, power and drop are estimates, because the macros have a
 typical view only.
@@ -65,25 +48,26 @@ typical view only.
 | throughput, TX | 1,000 headers per 1,000 cycles | 1000 | bench `test=workload` |
 | throughput, RX | 1,000 headers per 1,000 cycles | 1000 | bench `test=workload` |
 | TX latency without back-pressure | at most 8 cycles | 4 lone, 7 in a burst of four | bench `test=latency` |
-| setup at SS, func | slack at least 0 | +10.6 ps (TX context read, bank 7) | run 11, signoff |
-| hold at SS and FF, func | slack at least 0 | SS +26.8 ps, FF +2.3 ps (north DMA input) | run 11, signoff |
-| hold in shift | slack at least 0 | SS +21.5 ps, TT +14.8 ps, FF +8.5 ps | run 11, signoff |
-| port budgets | west 380, east 425, DMA 470, AHB 1000 ps | in the SDC; clk_core port registers within 31.3 ps of the mean at SS, against 47.05 ps | run 11, signoff |
-| clk_core insertion | at most 350 ps | 335.5 ps | run 11, `make clock-schedule` |
-| skew outside the schedule | at most 80 ps | 72.5 ps (263.0 to 335.5 ps) | run 11, `make clock-schedule` |
-| scheduled offsets | at most 120 ps, routed arrival within 15 ps | 30 and 70 ps; 32 of 32 pins within 15 ps, -11.2 to +10.4 ps | run 11, `make clock-schedule` |
-| hold buffers | at most 10% of standard-cell area | 2.94% (3,838 cells, 279.8 um2) | run 11, `make targets` |
-| SLVT cells | at most 25% | 0% (SLVT is not in the libraries used) | run 11, `make targets` |
-| starting utilization | 52% | 52.2% | run 06, `make check-floorplan` |
-| outline | about 1.3:1, wider than tall; die at most 26,000 um2 | core 177.984 x 138.240 um (die 182.304 x 142.560 um, 25,989 um2), 1.288 | run 11, `make targets`, signoff |
-| static IR drop | at most 3% per rail, counting 1.5 mW per macro | VDD 1.48%, VSS 1.59%, with 7.37 mW per macro (its model's 5.86 mW and the 1.5 mW on top) | run 11, signoff and `make targets` |
-| power at TT, full-rate workload | none | 149.9 mW: standard cells 32.2 mW (46.0 mA at 0.7 V), macros 117.7 mW (168.2 mA) | run 11, signoff |
-| DRC | no class beyond a stock block's | none beyond the stock classes | run 11, signoff |
-| slew | 0.32 ns on data, 60 ps on clock pins at TT | data 0.2821 ns at worst (SS), clock pins 38.2 ps at worst (TT) | run 11, signoff |
-| size | about 50,000 instances and 16 macros | 47,544 cells synthesized, 57,213 standard cells routed, 16 macros | run 11 |
-| scan shift | every chain returns its pattern | 16 chains, 14,373 flops, pass | run 11, `make scan-shift` |
-| timing models | read back, arcs within the budgets | 4 models pass | run 11, `make check-views` |
-| design, bench, mutants, coverage | signoff bars | pass; mutants 29 of 30 and 20 of 20, lines 100%, branches 99.5% | run 11, signoff |
+| setup at SS, func | slack at least 0 | +17.24 ps (TX context read into `tx.lookup.read_refresh`) | run 19, signoff |
+| hold at SS and FF, func | slack at least 0 | SS +27.18 ps, FF +9.62 ps (north DMA input) | run 19, signoff |
+| hold in shift | slack at least 0 | SS +27.18 ps, TT +15.35 ps, FF +7.72 ps | run 19, signoff |
+| port budgets | west 380, east 425, DMA 470, AHB 1000 ps | in the SDC; clk_core port registers within 31.9 ps of the mean at SS, against 47.05 ps | run 19, signoff |
+| clk_core insertion | at most 350 ps | 331.2 ps | run 19, `make clock-schedule` |
+| skew outside the schedule | at most 80 ps | 74.3 ps (256.9 to 331.2 ps) | run 19, `make clock-schedule` |
+| scheduled offsets | at most 120 ps, routed arrival within 15 ps | 30 and 70 ps; 32 of 32 pins within 15 ps, -6.0 to +12.0 ps | run 19, `make clock-schedule` |
+| hold buffers | at most 10% of standard-cell area | 3.07% (4,040 cells, 294.5 um2) | run 19, `make targets` |
+| SLVT cells | at most 25% | 0% (SLVT is not in the libraries used) | run 19, `make targets` |
+| starting utilization | 52% | 52.0% | run 19, floorplan stage |
+| outline | about 1.3:1, wider than tall; die at most 26,000 um2 | core 177.984 x 138.240 um (die 182.304 x 142.560 um, 25,989 um2), 1.288 | run 19, `make targets`, signoff |
+| static IR drop | at most 3% per rail, counting 1.5 mW per macro | VDD 1.46%, VSS 1.89%, with 7.36 mW per macro (its model's 5.86 mW and the 1.5 mW on top) | run 19, signoff and `make targets` |
+| power at TT, full-rate workload | none | 150.1 mW: standard cells 32.4 mW (46.2 mA at 0.7 V), macros 117.7 mW (168.2 mA) | run 19, signoff |
+| DRC | no class beyond a stock block's | none beyond the stock classes | run 19, signoff |
+| slew | 0.32 ns on data, 60 ps on clock pins at TT | data 0.2955 ns at worst (SS), clock pins 37.0 ps at worst (TT) | run 19, signoff |
+| size | about 50,000 instances and 16 macros | 47,544 cells synthesized, 57,984 standard cells routed, 16 macros | run 19 |
+| spare cells | none | 41 islands, 533 cells, 76.5 um2 | run 19, `build/hce/handoff/hce_spares.csv` |
+| scan shift | every chain returns its pattern | 16 chains, 14,373 flops, pass | run 19, `make scan-shift` |
+| timing models | read back, arcs within the budgets | 4 models pass | run 19, `make check-views` |
+| design, bench, mutants, coverage | signoff bars | pass; mutants 29 of 30 and 20 of 20, lines 100%, branches 99.5% | run 19, signoff |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -126,15 +110,14 @@ outside the checkout.
 
 ## Open items
 
-- Release 1.2 is not cut. The fault that failed run 18 (a buffer and a net
-  of one name) is fixed on the main branch, with the SI hold buffers of the
-  hold sessions, and neither has been through a clean run.
 - Each stop of the ECO's route on a pin without access (DRT-1231) costs a
-  whole route in a fresh session, about 40 minutes. Run 18 met two, and its
-  ECO took 108 minutes. The pins are not known before the route.
-- The clock trim at global route takes about 24 minutes.
+  whole route in a fresh session, about 28 minutes. Runs 18 and 19 met the
+  same two pins, and run 19's ECO took 97 minutes against run 11's 64. The
+  pins are not found before the route.
+- The clock trim at global route took about 24 minutes in run 18 (the
+  global route stage took 26.0 minutes in all in run 19).
 - The ECO's shift setup counts the clock gates' SE pins, which signoff
-  does not count as setup (6,509.66 against 7,024.71 ps at SS in run 18).
+  does not count as setup (6,509.62 against 7,024.70 ps at SS in run 19).
 - The setup guard keeps a whole net from hold repair. Only SI pins get a
   buffer of their own past it.
 - One mutant survives (the undo-log reservation bit in unpack). The release
@@ -142,6 +125,8 @@ outside the checkout.
   it.
 - The timing models have been read back into a fresh session with the
   abstract, but not yet into the NIC's port.
+- The spare-cell use (`make spare-use`) was run on run 15's final
+  database, not on release 1.2's.
 
 ## Documents
 
