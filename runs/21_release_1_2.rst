@@ -151,6 +151,20 @@ signoff     about 16
 Run 18 shared the machine with other work, which accounts for most of
 the difference before the ECO.
 
-Not run: the spare-cell use of ``make spare-use`` on this database (it
-was run on run 15's, in ``18_spare_use.rst``), and a parent that times
-the block flat.
+Spare-cell use
+--------------
+
+``make spare-use`` in the run's build folder, after the release run,
+repeated the metal-only procedure of ``18_spare_use.rst`` on a copy of run
+19's final database, outside the release, on 12 threads::
+
+    SPARE: island 20, spare_20_inverter_1 and spare_20_inverter_0 into _19006_ ahead of hst_reset_sync.active$_DFF_P_/D (755.9 ps of setup slack)
+    PASS  frozen       5 of 5 items passed, 77 s
+
+The router went from 319 violations in its first passes to 0, with no
+DRT-1231, and the whole target took 30 minutes. The frozen check against
+the final database read 0 cells added, removed, resized or moved and 258
+nets rerouted, with base layers, placement, pins, outline and clock tree
+unchanged.
+
+Not run: a parent that times the block flat.

@@ -27,9 +27,11 @@ times as signoff does (hold in both modes and functional setup within
 0.01 ps), routes only the nets that it changed (signoff's frozen check:
 300 cells added, 21 resized, none moved, 988 nets rerouted, placement,
 pins, outline and clock tree unchanged), and the block holds 41 islands of
-spare cells (533 cells, 76.5 um2) for a metal-only fix. Two spare
-inverters were put into a net of run 15's final database in metal only,
-and signoff's frozen check kept every base layer (`runs/18_spare_use.rst`).
+spare cells (533 cells, 76.5 um2) for a metal-only fix. `make spare-use`
+put two spare inverters into a net of a copy of run 19's final database in
+metal only, and signoff's frozen check kept every base layer and cell
+(258 nets rerouted, `runs/21_release_1_2.rst`; first tried on run 15 in
+`runs/18_spare_use.rst`).
 
 Release 1.2 (tag `v1.2`, commit bd2452d) is run 19's design. Release 1.1
 (tag `v1.1`, commit ccecfdd) is run 11's design, also signed off
@@ -125,8 +127,6 @@ outside the checkout.
   it.
 - The timing models have been read back into a fresh session with the
   abstract, but not yet into the NIC's port.
-- The spare-cell use (`make spare-use`) was run on run 15's final
-  database, not on release 1.2's.
 
 ## Documents
 
