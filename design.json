@@ -47,6 +47,7 @@
       "+test=streams",
       "+test=resync",
       "+test=resets",
+      "+test=reset_release",
       "+test=invalidate",
       "+test=refresh",
       "+test=vectors"

@@ -4,8 +4,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # SWAP PLAIN FLOPS
 # SDFH computes QN = !D with SE low, exactly as DFFHQN does, so the swap
-# keeps the function. The reset synchronizers' first two stages are
-# DFFASRHQN, which has no scan twin, and are left alone.
+# keeps the function.
 # dbInst swapMaster refuses masters with more pins, so each flop is
 # recreated under its own name with its nets moved across.
 set swapped 0
@@ -41,7 +40,7 @@ utl::info FLW 902 "Swapped $swapped flops to SDFH."
 set plain 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {[string match DFF* $master_name] && ![string match DFFASRHQN* $master_name]} {
+    if {[string match DFF* $master_name]} {
         incr plain
     }
 }

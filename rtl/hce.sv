@@ -86,29 +86,37 @@ module hce #(
 
     // RESETS
     logic core_reset;
+    logic core_reset_sampled;
     logic fab_reset;
+    logic fab_reset_sampled;
     logic hst_reset;
 
     hce_reset_sync core_reset_sync (
-        .clk     (core_clock),
-        .reset_n (rst_core_n),
-        .bypass  (scan_mode),
-        .reset   (core_reset)
+        .clk           (core_clock),
+        .reset_n       (rst_core_n),
+        .bypass        (scan_mode),
+        .reset         (core_reset),
+        .reset_sampled (core_reset_sampled)
     );
 
     hce_reset_sync fab_reset_sync (
-        .clk     (fab_clock),
-        .reset_n (rst_fab_n),
-        .bypass  (scan_mode),
-        .reset   (fab_reset)
+        .clk           (fab_clock),
+        .reset_n       (rst_fab_n),
+        .bypass        (scan_mode),
+        .reset         (fab_reset),
+        .reset_sampled (fab_reset_sampled)
     );
 
+    // The DMA stages have no handshake to gate.
+    /* verilator lint_off PINCONNECTEMPTY */
     hce_reset_sync hst_reset_sync (
-        .clk     (hst_clock),
-        .reset_n (rst_hst_n),
-        .bypass  (scan_mode),
-        .reset   (hst_reset)
+        .clk           (hst_clock),
+        .reset_n       (rst_hst_n),
+        .bypass        (scan_mode),
+        .reset         (hst_reset),
+        .reset_sampled ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // COMPRESSOR
     logic        invalidate_valid;
@@ -123,6 +131,7 @@ module hce #(
     ) tx (
         .clk               (core_clock),
         .reset             (core_reset),
+        .reset_sampled     (core_reset_sampled),
         .scan_en           (scan_en),
         .txh_valid         (txh_valid),
         .txh_ready         (txh_ready),
@@ -155,6 +164,7 @@ module hce #(
     ) rx (
         .clk                 (core_clock),
         .reset               (core_reset),
+        .reset_sampled       (core_reset_sampled),
         .scan_en             (scan_en),
         .rxf_valid           (rxf_valid),
         .rxf_data            (rxf_data),
@@ -194,6 +204,7 @@ module hce #(
     ) csr (
         .clk_fab           (fab_clock),
         .reset_fab         (fab_reset),
+        .reset_fab_sampled (fab_reset_sampled),
         .clk_core          (core_clock),
         .reset_core        (core_reset),
         .scan_en           (scan_en),

@@ -4,6 +4,7 @@ module hce_csr #(
 ) (
     input  logic         clk_fab,
     input  logic         reset_fab,
+    input  logic         reset_fab_sampled,   // gates hreadyout
     input  logic         clk_core,
     input  logic         reset_core,
     input  logic         scan_en,
@@ -220,7 +221,7 @@ module hce_csr #(
     end
 
     // No transfer is taken while the fab side is in reset, so the bus waits.
-    assign ahb_hreadyout = ready & ~reset_fab;
+    assign ahb_hreadyout = ready & ~reset_fab_sampled;
 
     // REQUEST CONTENTS
     // These have no reset, so a fab reset cannot change them under a request

@@ -1,29 +1,25 @@
-// Domain reset with asynchronous assertion and release on the clock.
+// Domain reset: the input sampled on the clock, and a clear that ends at the first edge after the input rises.
 module hce_reset_sync (
     input  logic clk,
     input  logic reset_n,
     input  logic bypass,
-    output logic reset
+    output logic reset,
+    output logic reset_sampled
 );
 
-    logic [1:0] release_stages;
-    logic       active;
+    logic active;
 
-    always_ff @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
-            release_stages <= 2'b00;
-        end else begin
-            release_stages <= {release_stages[0], 1'b1};
-        end
-    end
-
-    // The last flop has no asynchronous reset, so the domain reset also
-    // asserts on a clock edge and the handshake outputs it gates stay clean.
-    // It holds the active level, so a flop that powers up at 0 starts in reset.
+    // Holds the active level, so a flop that powers up at 0 starts in reset.
     always_ff @(posedge clk) begin
-        active <= release_stages[1] | bypass;
+        active <= reset_n | bypass;
     end
 
-    assign reset = ~active;
+    // The clear starts one edge after the input falls, with the gate on the
+    // handshake outputs. It ends with the input itself, so that the domain
+    // takes its inputs from the first edge after the rise. The rise is
+    // therefore timed to every register of the domain (the max delay in the
+    // SDC), where a synchronizer would have cost two edges.
+    assign reset = ~(active | reset_n | bypass);
+    assign reset_sampled = ~active;
 
 endmodule

@@ -4,6 +4,7 @@ module hce_rx #(
 ) (
     input  logic         clk,
     input  logic         reset,
+    input  logic         reset_sampled,       // gates the handshake outputs
     input  logic         scan_en,
     input  logic         rxf_valid,
     input  logic [255:0] rxf_data,
@@ -43,6 +44,7 @@ module hce_rx #(
     hce_rx_flit_queue flit_queue (
         .clk                 (clk),
         .reset               (reset),
+        .reset_sampled       (reset_sampled),
         .scan_en             (scan_en),
         .rxf_valid           (rxf_valid),
         .rxf_data            (rxf_data),
@@ -188,6 +190,7 @@ module hce_rx #(
     hce_rx_release release_buffer (
         .clk           (clk),
         .reset         (reset),
+        .reset_sampled (reset_sampled),
         .scan_en       (scan_en),
         .push          (release_push),
         .push_verified (push_verified),

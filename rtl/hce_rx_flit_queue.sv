@@ -2,6 +2,7 @@
 module hce_rx_flit_queue (
     input  logic         clk,
     input  logic         reset,
+    input  logic         reset_sampled,       // gates the handshake outputs
     input  logic         scan_en,
     input  logic         rxf_valid,
     input  logic [255:0] rxf_data,
@@ -184,7 +185,7 @@ module hce_rx_flit_queue (
         end
     end
 
-    assign rxf_credit = credit_q & ~reset;
+    assign rxf_credit = credit_q & ~reset_sampled;
 
     // EVENT PULSES
 

@@ -2,6 +2,7 @@
 module hce_rx_release (
     input  logic         clk,
     input  logic         reset,
+    input  logic         reset_sampled,       // gates the handshake outputs
     input  logic         scan_en,
     input  logic         push,
     input  logic         push_verified,
@@ -141,7 +142,7 @@ module hce_rx_release (
         end
     end
 
-    assign rxh_valid = output_valid & ~reset;
+    assign rxh_valid = output_valid & ~reset_sampled;
 
     // CHECKS
 

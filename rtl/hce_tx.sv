@@ -4,6 +4,7 @@ module hce_tx #(
 ) (
     input  logic         clk,
     input  logic         reset,
+    input  logic         reset_sampled,       // gates the handshake outputs
     input  logic         scan_en,
     input  logic         txh_valid,
     output logic         txh_ready,
@@ -41,6 +42,7 @@ module hce_tx #(
     hce_tx_input header_input (
         .clk            (clk),
         .reset          (reset),
+        .reset_sampled  (reset_sampled),
         .txh_valid      (txh_valid),
         .txh_ready      (txh_ready),
         .txh_data       (txh_data),
@@ -84,6 +86,7 @@ module hce_tx #(
     hce_tx_pack pack (
         .clk                     (clk),
         .reset                   (reset),
+        .reset_sampled           (reset_sampled),
         .scan_en                 (scan_en),
         .decision_valid          (decision_valid),
         .decision_full           (decision_full),

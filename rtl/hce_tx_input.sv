@@ -2,6 +2,7 @@
 module hce_tx_input (
     input  logic         clk,
     input  logic         reset,
+    input  logic         reset_sampled,       // gates the handshake outputs
 
     // HEADER PORT
     input  logic         txh_valid,
@@ -37,7 +38,7 @@ module hce_tx_input (
     logic [4:0]   issue_claims;
     logic [4:0]   accept_claims;
 
-    assign txh_ready = ready & ~reset;
+    assign txh_ready = ready & ~reset_sampled;
     assign accept = txh_valid & txh_ready;
 
     // ENTRIES

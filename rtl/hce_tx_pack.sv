@@ -2,6 +2,7 @@
 module hce_tx_pack (
     input  logic         clk,
     input  logic         reset,
+    input  logic         reset_sampled,       // gates the handshake outputs
     input  logic         scan_en,
 
     // DECISION STAGE
@@ -180,7 +181,7 @@ module hce_tx_pack (
         end
     end
 
-    assign txf_valid = flit_valid & ~reset;
+    assign txf_valid = flit_valid & ~reset_sampled;
     assign count_flit = txf_valid;
 
     // CHECKS

@@ -238,8 +238,7 @@ def check_scan(check, block, settings, stitched):
     flops = [inst for inst in block.getInsts()
              if inst.getMaster().getName().startswith("SDFH") and not is_spare(inst)]
     plain = [inst.getName() for inst in block.getInsts()
-             if inst.getMaster().getName().startswith("DFF")
-             and not inst.getMaster().getName().startswith("DFFASRHQN")]
+             if inst.getMaster().getName().startswith("DFF")]
     check.expect(len(flops) > 0, "no scan flops")
     check.expect(not plain, f"{len(plain)} flops are not swapped, such as {plain[:3]}")
     print(f"scan: {len(flops)} SDFH flops")

@@ -46,16 +46,16 @@ reason = "the AHB-Lite subordinate takes every beat as a single access, has no p
 
 # RESETS
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_core_n", "rst_hst_n", "rst_fab_n"]
 modes = ["func"]
-reason = "outside resets, asynchronous to every clock, each reaching only the first two flops of its domain's hce_reset_sync"
+reason = "outside resets. Each falls at any time and is sampled by one flop of its domain's hce_reset_sync, which gates the handshake outputs and starts the clear one edge later. Its rise ends the clear of every register of the domain directly, so that inputs count from the first edge after it, and the NIC releases it synchronously to the domain's clock (integration notes, Resets). The SDC bounds each to half its domain's period"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_hst_n", "rst_fab_n"]
 modes = ["shift"]
-reason = "in shift, scan_mode holds every domain reset released through the synchronizer's bypass, and the tester keeps the reset inputs high"
+reason = "in shift, scan_mode holds every domain reset released through the bypass of hce_reset_sync, and the tester keeps the reset inputs high"
 
 # REGISTER BRIDGE
 [[crossing]]

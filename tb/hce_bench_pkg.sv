@@ -182,7 +182,7 @@ package hce_bench_pkg;
       rx_gap_permille = 0;
       link_deliver = 1'b1;
       tx_credit_delay = 2;
-      tx_credit_start = 4;
+      tx_credit_start = 1;
       tx_credit_balance = 0;
       verdict_latency_min = 4;
       verdict_latency_max = 4;
@@ -665,8 +665,8 @@ package hce_bench_pkg;
       end
 
       // TX credits
-      // The link's own sixteen credits go out once the domain reset has
-      // released, three edges after rst_core_n rises.
+      // The link's own sixteen credits go out once it has seen rst_core_n
+      // high at an edge, so the first is taken at the second edge after the rise.
       if (core_since_rise == longint'(tx_credit_start)) begin
         tx_credit_owed += LINK_BUFFER_DEPTH;
       end

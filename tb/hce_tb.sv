@@ -208,15 +208,13 @@ module hce_tb;
   end
 
   // HOST DMA
-  // The model follows the specified reset synchronizer: two flops that
-  // assert at once, then a plain flop whose output clears both stages.
+  // The model follows the specified domain reset: both stages clear at an
+  // edge at which rst_hst_n is low and was low at the edge before.
   logic [575:0] dma_stage_one = '0;
   logic [575:0] dma_stage_two = '0;
-  bit           hst_sync_one = 1'b1;
-  bit           hst_sync_two = 1'b1;
-  bit           hst_domain_reset = 1'b1;
+  bit           hst_low_before = 1'b0;
+  bit           hst_clear;
   int           hst_low_edges = 0;
-  int           hst_since_rise = 0;
   bit           hst_started = 1'b0;
 
   always @(posedge clk_hst) begin
@@ -224,26 +222,17 @@ module hce_tb;
     bit           transition;
     if (!rst_hst_n) begin
       hst_low_edges++;
-      hst_since_rise = 0;
     end else begin
       hst_low_edges = 0;
-      hst_since_rise++;
     end
-    transition = (!rst_hst_n && hst_low_edges <= 2) || (rst_hst_n && hst_since_rise <= 6);
+    transition = !rst_hst_n && hst_low_edges <= 2;
     if (hst_started && dma_out !== dma_stage_two && !(transition && dma_out === '0)) begin
       bench.fail("dma_out differs from dma_in two clk_hst cycles earlier");
     end
-    dma_stage_two = hst_domain_reset ? '0 : dma_stage_one;
-    dma_stage_one = hst_domain_reset ? '0 : dma_in;
-    if (!rst_hst_n) begin
-      hst_sync_one = 1'b1;
-      hst_sync_two = 1'b1;
-      hst_domain_reset = 1'b1;
-    end else begin
-      hst_domain_reset = hst_sync_two;
-      hst_sync_two = hst_sync_one;
-      hst_sync_one = 1'b0;
-    end
+    hst_clear = !rst_hst_n && hst_low_before;
+    dma_stage_two = hst_clear ? '0 : dma_stage_one;
+    dma_stage_one = hst_clear ? '0 : dma_in;
+    hst_low_before = !rst_hst_n;
     if (!rst_hst_n && hst_low_edges >= 3) begin
       hst_started = 1'b1;
     end
