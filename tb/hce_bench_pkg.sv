@@ -121,6 +121,8 @@ package hce_bench_pkg;
     int        spurious_pending;
     bit        spurious_ok;
     bit        spurious_with_flit;
+    bit        credit_edges[longint];   // edges at which txf_credit is sampled 1
+    bit        spurious_edges[longint]; // edges at which a verdict with no flit is sampled
 
     // Counts since the last core reset
     longint count_tx_headers;
@@ -818,6 +820,22 @@ package hce_bench_pkg;
       end
     endfunction
 
+    // Planned pulses go out whatever rst_core_n is. The pulse for R+1 is chosen
+    // at edge R, where the link model itself still sees the reset and stays
+    // silent.
+    function void planned_pulses(inout core_drive_t drive);
+      if (credit_edges.exists(core_edge + 1)) begin
+        drive.txf_credit = 1'b1;
+        credit_edges.delete(core_edge + 1);
+      end
+      if (spurious_edges.exists(core_edge + 1)) begin
+        drive.rxf_verdict_valid = 1'b1;
+        drive.rxf_verdict_ok = 1'b1;
+        count_verdict_errors++;
+        spurious_edges.delete(core_edge + 1);
+      end
+    endfunction
+
     // One clk_core edge: check what the design did, then choose the inputs
     // that the design takes at the next edge.
     function core_drive_t core_step(core_sample_t sample);
@@ -858,6 +876,7 @@ package hce_bench_pkg;
         window_cycles++;
       end
       link_step(sample, drive);
+      planned_pulses(drive);
       resync_step(sample, drive);
       tx_drive_step(taken, sample, drive);
       drive.rxh_ready = !rx_stall && int'($urandom_range(999)) >= rx_stall_permille;

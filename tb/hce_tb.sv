@@ -75,8 +75,22 @@ module hce_tb;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  // The only subordinate on the bus drives the bus ready.
-  assign ahb_hready = ahb_hreadyout;
+  // BUS READY
+  // The interconnect passes hreadyout on only while this subordinate owns the
+  // data phase. Its decoder selects the subordinate for every address, so it
+  // owns each data phase from the first edge after a fab reset. Before that
+  // no data phase is pending and the bus ready is 1, whatever hreadyout is.
+  logic ahb_data_phase = 1'b0;
+
+  always @(posedge clk_fab or negedge rst_fab_n) begin
+    if (!rst_fab_n) begin
+      ahb_data_phase <= 1'b0;
+    end else begin
+      ahb_data_phase <= 1'b1;
+    end
+  end
+
+  assign ahb_hready = ahb_data_phase ? ahb_hreadyout : 1'b1;
 
   hce dut (
     .clk_core          (clk_core),
@@ -1599,6 +1613,312 @@ module hce_tb;
     check_counters("vectors");
   endtask
 
+  // RESET RELEASE
+  // Every reset here is held low for exactly two periods of its own clock and
+  // rises 150 ps after edge R of that clock, so R+1 is the first edge that
+  // sees it high.
+  localparam real RELEASE_DELAY_NS = 0.15;
+
+  function automatic string response_name(int response);
+    case (response)
+      RESP_OKAY: return "OKAY";
+      RESP_ERROR: return "ERROR";
+      RESP_ABORTED: return "no response (aborted)";
+      default: return "no response (hung)";
+    endcase
+  endfunction
+
+  // The link-layer pulses are planned before edge R, because the bench
+  // drives each input one edge ahead.
+  task automatic minimum_core_reset(int credit_first, int credit_count, bit spurious_verdict,
+                                    output longint release_edge);
+    wait_core(1);
+    release_edge = bench.core_edge + 3;
+    for (int i = 0; i < credit_count; i++) begin
+      bench.credit_edges[release_edge + longint'(credit_first + i)] = 1'b1;
+    end
+    if (spurious_verdict) begin
+      bench.spurious_edges[release_edge + 1] = 1'b1;
+    end
+    @(posedge clk_core);
+    #(RELEASE_DELAY_NS);
+    rst_core_n = 1'b0;
+    repeat (2) @(posedge clk_core);
+    #(RELEASE_DELAY_NS);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic minimum_fab_reset();
+    @(posedge clk_fab);
+    #(RELEASE_DELAY_NS);
+    rst_fab_n = 1'b0;
+    repeat (2) @(posedge clk_fab);
+    #(RELEASE_DELAY_NS);
+    rst_fab_n = 1'b1;
+  endtask
+
+  task automatic minimum_hst_reset();
+    @(posedge clk_hst);
+    #(RELEASE_DELAY_NS);
+    rst_hst_n = 1'b0;
+    repeat (2) @(posedge clk_hst);
+    #(RELEASE_DELAY_NS);
+    rst_hst_n = 1'b1;
+  endtask
+
+  // Call just after the fab reset rises. The address phase is driven 150 ps
+  // after edge R+offset-1 and must be taken at edge R+offset.
+  task automatic access_after_release(int offset, bit write, logic [11:0] address, logic [31:0] write_data,
+                                      output logic [31:0] read_data, output int response);
+    repeat (offset - 1) @(posedge clk_fab);
+    if (offset > 1) begin
+      #(RELEASE_DELAY_NS);
+    end
+    fork
+      ahb_access(write, address, write_data, 3'd2, 1'b1, read_data, response);
+      begin
+        @(posedge clk_fab);
+        if (ahb_hsel !== 1'b1 || ahb_htrans !== 2'b10 || ahb_hready !== 1'b1) begin
+          bench.fail($sformatf("address phase at %h not taken at fab edge R+%0d (hsel %b, htrans %b, hready %b)",
+                               address, offset, ahb_hsel, ahb_htrans, ahb_hready));
+        end
+      end
+    join
+  endtask
+
+  function automatic void check_release_read(string name, int offset, logic [31:0] data, int response,
+                                             logic [31:0] expected, logic [31:0] mask);
+    if (response != RESP_OKAY || (data & mask) !== (expected & mask)) begin
+      bench.fail($sformatf("%s read with its address phase at fab edge R+%0d gave %h with %s, expected %h with OKAY",
+                           name, offset, data & mask, response_name(response), expected & mask));
+    end
+  endfunction
+
+  // Waits for the header to be taken, then up to limit cycles for its flit.
+  task automatic offer_header(int stream, int limit, output longint accept_edge, output bit presented);
+    longint headers_before;
+    longint flits_before;
+    int     waited;
+    headers_before = bench.count_tx_headers;
+    flits_before = bench.count_tx_flits;
+    bench.push_header(stream, bench.full_header(stream), 0);
+    waited = 0;
+    while (bench.count_tx_headers == headers_before && waited < 100) begin
+      wait_core(1);
+      waited++;
+    end
+    if (bench.count_tx_headers == headers_before) begin
+      bench.fail($sformatf("header on stream %0d not taken on txh_ in 100 cycles", stream));
+    end
+    accept_edge = bench.core_edge;
+    while (bench.count_tx_flits == flits_before && bench.core_edge <= accept_edge + longint'(limit)) begin
+      wait_core(1);
+    end
+    presented = bench.count_tx_flits != flits_before;
+  endtask
+
+  // Core: eight receive credits returned from R+first on
+  task automatic release_core_credits();
+    longint      release_edge;
+    logic [31:0] data;
+    for (int first = 1; first <= 4; first++) begin
+      minimum_core_reset(first, 8, 1'b0, release_edge);
+      wait_core_active();
+      ahb_read(ADDRESS_CORE_STATUS, data);
+      if (data[7:0] != 8'd8) begin
+        bench.fail($sformatf("txf_credit at core edges R+%0d to R+%0d left %0d TX credits in CORE_STATUS, expected 8",
+                             first, first + 7, data[7:0]));
+      end
+    end
+  endtask
+
+  // Core: a link layer with a single receive credit returns it at R+1
+  task automatic release_core_one_credit();
+    longint release_edge;
+    longint accept_edge;
+    bit     presented;
+    int     waited;
+    minimum_core_reset(1, 1, 1'b0, release_edge);
+    wait_core_active();
+
+    // First header spends the credit
+    bench.link_deliver = 1'b0;
+    offer_header(700, LATENCY_LIMIT, accept_edge, presented);
+    if (!presented) begin
+      bench.fail($sformatf("no flit within %0d cycles of the header taken at core edge R+%0d, one credit given at R+1",
+                           LATENCY_LIMIT, accept_edge - release_edge));
+      bench.link_deliver = 1'b1;
+      return;
+    end
+
+    // Nothing more until the link layer returns it
+    offer_header(701, 40, accept_edge, presented);
+    if (presented) begin
+      bench.fail("a second flit went out on txf_ while the link layer's one credit was spent");
+    end
+    bench.link_deliver = 1'b1;
+    waited = 0;
+    while (bench.count_tx_flits < 2 && waited < 40) begin
+      wait_core(1);
+      waited++;
+    end
+    if (bench.count_tx_flits < 2) begin
+      bench.fail("the second flit did not follow the credit returned for the first");
+    end
+    drain("one credit after a core reset");
+  endtask
+
+  // Core: a verdict at R+1 with an empty RX flit buffer
+  task automatic release_core_verdict();
+    longint values[COUNTER_COUNT];
+    longint earlier;
+    longint release_edge;
+
+    // Some verdicts with no flit first, so that a count kept across the reset
+    // would show
+    bench.spurious_ok = 1'b1;
+    bench.spurious_pending = 3;
+    wait_core(20);
+    read_snapshots(values);
+    earlier = values[9];
+
+    minimum_core_reset(1, 8, 1'b1, release_edge);
+    wait_core_active();
+    read_snapshots(values);
+    if (values[9] != 1) begin
+      bench.fail($sformatf("rx_verdict_errors is %0d after a verdict with no flit at core edge R+1, not 1 (was %0d)",
+                           values[9], earlier));
+    end
+  endtask
+
+  // Fab: accesses whose address phase comes right after the release
+  task automatic release_fab();
+    logic [31:0] data;
+    logic [31:0] scratch;
+    logic [31:0] counter_low;
+    int          response;
+
+    // SCRATCH write and read, ID read
+    for (int offset = 1; offset <= 3; offset++) begin
+      scratch = $urandom;
+      minimum_fab_reset();
+      access_after_release(offset, 1'b1, ADDRESS_SCRATCH, scratch, data, response);
+      if (response != RESP_OKAY) begin
+        bench.fail($sformatf("SCRATCH write with its address phase at fab edge R+%0d gave %s, expected OKAY", offset,
+                             response_name(response)));
+      end
+      ahb_access(1'b0, ADDRESS_SCRATCH, 32'd0, 3'd2, 1'b0, data, response);
+      if (response != RESP_OKAY || data !== scratch) begin
+        bench.fail($sformatf("SCRATCH reads %h with %s after a write of %h with its address phase at fab edge R+%0d",
+                             data, response_name(response), scratch, offset));
+      end
+
+      minimum_fab_reset();
+      access_after_release(offset, 1'b0, ADDRESS_ID, 32'd0, data, response);
+      check_release_read("ID", offset, data, response, ID_VALUE, '1);
+    end
+
+    // CONFIG
+    minimum_fab_reset();
+    access_after_release(1, 1'b0, ADDRESS_CONFIG, 32'd0, data, response);
+    check_release_read("CONFIG", 1, data, response, CONFIG_VALUE, CONFIG_MASK);
+
+    // Counter 0 LO against a read well after the reset
+    ahb_write(ADDRESS_SNAPSHOT, 32'd1);
+    minimum_fab_reset();
+    access_after_release(1, 1'b0, ADDRESS_COUNTERS, 32'd0, counter_low, response);
+    repeat (40) @(posedge clk_fab);
+    ahb_read(ADDRESS_COUNTERS, data);
+    if (data !== 32'(bench.count_tx_headers)) begin
+      bench.fail($sformatf("counter 0 LO reads %h well after the fab reset, expected %h", data,
+                           32'(bench.count_tx_headers)));
+    end
+    check_release_read("counter 0 LO", 1, counter_low, response, data, '1);
+
+    // Core register with the core held in reset
+    @(posedge clk_core);
+    #(RELEASE_DELAY_NS);
+    rst_core_n = 1'b0;
+    wait_core(4);
+    minimum_fab_reset();
+    access_after_release(1, 1'b0, ADDRESS_CORE_STATUS, 32'd0, data, response);
+    if (response != RESP_ERROR) begin
+      bench.fail($sformatf("CORE_STATUS read at fab edge R+1 with the core in reset gave %s, expected ERROR",
+                           response_name(response)));
+    end
+    wait_core(2);
+    @(posedge clk_core);
+    #(RELEASE_DELAY_NS);
+    rst_core_n = 1'b1;
+    wait_core_active();
+  endtask
+
+  function automatic string describe_dma(logic [575:0] word, logic [575:0] taken[$]);
+    if (word === '0) begin
+      return "zero";
+    end
+    foreach (taken[j]) begin
+      if (word === taken[j]) begin
+        return $sformatf("the word taken at edge R+%0d", j + 1);
+      end
+    end
+    return "a word not taken since the reset";
+  endfunction
+
+  // Hst: dma_out after edge k+1 holds the word taken at edge k, from k = R+1
+  task automatic release_hst(int edges);
+    logic [575:0] taken[$];
+    minimum_hst_reset();
+    for (int k = 1; k <= edges + 1; k++) begin
+      @(posedge clk_hst);
+      taken.push_back(dma_in);
+      if (k > 1 && taken[k - 1] === taken[k - 2]) begin
+        bench.fail("dma_in held one word for two clk_hst edges, so the check cannot tell them apart");
+      end
+      if (k > 1) begin
+        @(negedge clk_hst);
+        if (dma_out !== taken[k - 2]) begin
+          bench.fail($sformatf("after clk_hst edge R+%0d dma_out holds %s, expected the word taken at edge R+%0d", k,
+                               describe_dma(dma_out, taken), k - 1));
+        end
+      end
+    end
+  endtask
+
+  task automatic test_reset_release();
+    int credit_start;
+    bench.link_mode = MODE_LOOPBACK;
+    bench.set_verdict_latency(4, 4);
+
+    // Core domain
+    // The link model's own sixteen credits are held back, so that the planned
+    // pulses are the only credits returned.
+    credit_start = bench.tx_credit_start;
+    bench.tx_credit_start = -1;
+    release_core_credits();
+    release_core_one_credit();
+    release_core_verdict();
+    bench.tx_credit_start = credit_start;
+
+    // Headers for counter 0
+    for (int i = 0; i < 6; i++) begin
+      bench.push_header(40 * i, bench.full_header(40 * i), 0);
+    end
+    drain("headers for counter 0");
+
+    // Fab domain
+    release_fab();
+
+    // Hst domain
+    repeat (2) begin
+      release_hst(12);
+      repeat ($urandom_range(20, 5)) @(posedge clk_hst);
+    end
+
+    drain("reset release");
+    check_counters("reset release");
+  endtask
+
   // RUN
   function automatic void finish_run();
     if (finished) begin
@@ -1641,6 +1961,7 @@ module hce_tb;
       "invalidate": test_invalidate();
       "refresh": test_refresh();
       "vectors": test_vectors();
+      "reset_release": test_reset_release();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
