@@ -129,6 +129,7 @@ module hce_rx #(
     ) context_loop (
         .clk             (clk),
         .reset           (reset),
+        .reset_sampled   (reset_sampled),
         .header_valid    (header_valid),
         .header_full     (header_full),
         .header_stream   (header_stream),

@@ -4,6 +4,7 @@ module hce_rx_context #(
 ) (
     input  logic         clk,
     input  logic         reset,
+    input  logic         reset_sampled,       // holds the sweep off until the first edge after the release
     input  logic         header_valid,
     input  logic         header_full,
     input  logic [10:0]  header_stream,
@@ -192,13 +193,15 @@ module hce_rx_context #(
     logic [6:0] sweep_address;
     logic       sweeping;
 
-    assign sweeping = ~sweep_done & ~reset;
+    // The sweep starts one edge after the clear ends, from the sampled reset,
+    // so that the reset input does not reach the macro pins.
+    assign sweeping = ~sweep_done & ~reset_sampled;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             sweep_address <= 7'd0;
             sweep_done <= 1'b0;
-        end else if (!sweep_done) begin
+        end else if (sweeping) begin
             sweep_address <= sweep_address + 7'd1;
             sweep_done <= sweep_address == 7'd127;
         end

@@ -63,6 +63,7 @@ module hce_tx #(
     ) lookup (
         .clk                     (clk),
         .reset                   (reset),
+        .reset_sampled           (reset_sampled),
         .issue                   (issue),
         .issue_header            (issue_header),
         .issue_stream            (issue_stream),
