@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time from the plan and the
 requirements alone. Each row is a case that broke the plan, worked step by
 step, with the fix and the test or run that covers it. Rows R1 to R10 come from
-the first review, S1 to S5 from the second, and M1 from the model check of
-the RX pipeline.
+the first review, S1 to S5 from the second, M1 from the model check of the
+RX pipeline, and T1 from a bench run on the released design.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +82,7 @@ the RX pipeline.
        header after the response goes full.
      - medium
      - The rule is restated: the first header of the stream to reach the
-       decision stage after the set goes full. A set and a clear in one cycle
+       read stage after the set goes full. A set and a clear in one cycle
        leave the bit set.
      - bench run ``invalidate``, at every cycle offset
    * - R8
@@ -143,11 +143,11 @@ the RX pipeline.
        in mid-cycle into running neighbours, which can see a transfer that we
        never took.
      - high
-     - The reset synchronizer ends in a plain flop, so the domain reset
-       asserts and releases on a clock edge. Outputs and flops use that
-       reset, and its delay is counted in the minimum reset length.
-     - bench run ``resets``, and static timing of the reset as a register
-       path
+     - A plain flop samples each reset input, and the handshake outputs are
+       gated by it, so they fall on a clock edge. The other flops are cleared
+       from the edge after that one (T1 gives the release).
+     - bench run ``resets``, and static timing of the sampling flop's
+       output as a register path
    * - S5
      - With slots freed at write-back, the credit loop at one flit a cycle is
        9 edges against 8 slots, so full headers reach at most 889 per 1,000
@@ -168,3 +168,15 @@ the RX pipeline.
        is applied is pushed verified. Found by the RX pipeline model.
      - Murphi model of the RX pipeline (``make -C model/murphi same-cycle``
        shows the failure without the rule), bench run ``verdicts``
+   * - T1
+     - A reset input rises just after edge R and the neighbour acts at R+1:
+       the link layer returns credits, an AHB manager starts a transfer, the
+       host sends a DMA word. The synchronizer held the domain clear until
+       R+3, so those inputs were dropped (CORE_STATUS read 5 credits of 8,
+       SCRATCH kept 0 after a write, ``dma_out`` was 0 for three edges).
+     - high
+     - The clear ends with the reset input itself, so every register takes
+       its inputs from R+1. The rise is timed to every register (half a
+       period in the SDC) and the parent releases each reset from a register
+       on the same clock. The context sweep starts from the sampled flop.
+     - bench run ``reset_release``, each reset at its minimum length

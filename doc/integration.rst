@@ -264,11 +264,16 @@ share the flops out differently.
 Resets
 ------
 
-``rst_core_n``, ``rst_fab_n`` and ``rst_hst_n`` are asynchronous and active
-low. Each goes through its domain's synchronizer, so the domain reset
-asserts within 2 edges of its own clock after the input falls and releases
-3 edges after it rises. The inputs may be applied alone or together, in any
-order, and need no timing from the parent beyond a clean level.
+``rst_core_n``, ``rst_fab_n`` and ``rst_hst_n`` are active low and may be
+applied alone or together, in any order. Each may fall at any time. Call E1
+the first edge of the domain's clock after the fall and R+1 the first after
+the rise. The domain's handshake outputs are 0 from E1, its registers are
+cleared at E2 and every later edge up to R, and it takes its inputs at R+1
+exactly as at any later edge. The rise reaches every register of the domain
+directly, within half a period of the pin, so the parent releases each reset
+from a register on the domain's clock, as AHB-Lite asks of HRESETn. A rise
+that comes close to an edge could be taken at that edge by some registers
+and at the next by others.
 
 =============== ======== =================================== ===============================================
 port            clock    minimum length                      a reset of this domain alone
@@ -281,19 +286,24 @@ port            clock    minimum length                      a reset of this dom
 ``rst_hst_n``   clk_hst  2 clk_hst cycles while it runs      clears both DMA stages to zero
 =============== ======== =================================== ===============================================
 
-From the edge on which the core reset asserts until the sweep is done,
-``txh_ready``, ``rxh_valid``, ``txf_valid`` and ``rxf_credit`` are 0, and
-every AHB access to a core register completes with ERROR. STATUS bit 0 shows
-when the core is active again.
+From E2 until the sweep is done, ``txh_ready``, ``rxh_valid``, ``txf_valid``
+and ``rxf_credit`` are 0, and every AHB access to a core register completes
+with ERROR. The sweep writes at R+2 to R+129, and ``txh_ready`` is next 1 at
+R+131. STATUS bit 0 shows when the core is active again. A fab reset clears
+the fab side's view of the core, so STATUS bit 0 reads 0 for address phases
+at R+1 and R+2 of clk_fab even while the core is active.
 
 The link layer learns of our core reset from ``rst_core_n`` itself, so the
 parent wires the same signal to it. The link layer must:
 
 * clear the RX credits that it holds and its pending verdicts when our core
-  reset asserts;
+  reset asserts, and ignore ``rxf_credit`` at every clk_core edge at which
+  ``rst_core_n`` is low, since it can still be 1 at E1 and a ninth credit
+  would overrun the eight flit slots;
 * send flits on ``rxf_`` only on credits returned afterwards (we return
   eight once the sweep is done);
-* return its own receive credits on ``txf_credit`` once the reset has ended;
+* return its own receive credits on ``txf_credit`` from R+1 on, each of
+  which counts;
 * after either end's core reset, retrain the link and pulse ``txf_resync``,
   which sets the whole refresh bitmap, so that the partner's TX sends every
   stream full before any short header.
@@ -303,9 +313,10 @@ DMA pass-through
 
 ``dma_out`` is ``dma_in`` two clk_hst cycles later, through two register
 stages (``dma_north`` and ``dma_south``) that take no other signal and cross
-no clock. ``rst_hst_n`` clears both stages, so ``dma_out`` is 0 from the
-first clk_hst edge in the domain reset until the second edge after it
-releases. Both stages are placed in one band at the lane boundary, as
+no clock. ``rst_hst_n`` clears both stages at E2 and every later edge up
+to R, so ``dma_out`` is 0 after E2 up to and including R+1. After R+2 it
+holds the word taken at R+1, and after each later edge the word taken one
+edge before. Both stages are placed in one band at the lane boundary, as
 Muphrid-HCE specification, Floorplan, describes with its wire lengths and
 slack.
 

@@ -8,8 +8,8 @@ Ports
 -----
 
 Every input is registered at the edge nearest its pin and every output comes
-from a register, gated only by its domain's reset, so no combinational path
-runs from port to port.
+from a register, gated only by its domain's reset as sampled at the last
+edge, so no combinational path runs from port to port.
 
 =================== ===== ========= ==========================================================
 port                dir   clock     meaning
@@ -18,14 +18,15 @@ clk_core            in              1.0625 GHz datapath clock
 clk_fab             in              500 MHz AHB-Lite clock
 clk_hst             in              1.0 GHz DMA pass-through clock
 clk_scan            in              100 MHz scan shift clock
-rst_core_n          in    async     core reset, active low
-rst_fab_n           in    async     fab reset, active low
-rst_hst_n           in    async     hst reset, active low
+rst_core_n          in    clk_core  core reset, active low; falls at any time, rises on the clock
+rst_fab_n           in    clk_fab   fab reset, active low; falls at any time, rises on the clock
+rst_hst_n           in    clk_hst   hst reset, active low; falls at any time, rises on the clock
 txh_valid           in    clk_core  header offered
 txh_ready           out   clk_core  header taken at an edge where valid and ready are 1
 txh_data[127:0]     in    clk_core  transaction header
 txh_stream[10:0]    in    clk_core  stream ID
-rxh_valid           out   clk_core  rebuilt header offered
+rxh_valid           out   clk_core  rebuilt header offered; once 1, it holds, with ``rxh_data`` and
+                                    ``rxh_stream`` unchanged, until the header is taken
 rxh_ready           in    clk_core  header taken at an edge where valid and ready are 1
 rxh_data[127:0]     out   clk_core  rebuilt header
 rxh_stream[10:0]    out   clk_core  stream ID
@@ -70,17 +71,24 @@ offset   name            domain access content
 ======== =============== ====== ====== =================================================================
 0x000    ID              fab    RO     0x4843_4501
 0x004    CONFIG          fab    RO     [3:0] CONTEXT_BANKS, [15:8] RX flit slots (8), [23:16] undo entries (20)
-0x008    STATUS          fab    RO     [0] core active (out of reset and swept), as seen by the fab side
+0x008    STATUS          fab    RO     [0] core active (out of reset and swept), as seen by the fab side;
+                                       a fab reset clears that view, so after ``rst_fab_n`` rises a read
+                                       with its address phase at the first or second clk_fab edge returns
+                                       0 even while the core is active and core registers answer
 0x00C    SCRATCH         fab    RW     32 bits, cleared by a fab reset
-0x100    INVALIDATE      core   WO     [10:0] stream: set its refresh bit; no effect above the context count
+0x100    INVALIDATE      core   WO     [10:0] stream: set its refresh bit; no effect above the context count;
+                                       bits [31:11] are ignored
 0x104    INVALIDATE_ALL  core   WO     any value: set every refresh bit
 0x108    SNAPSHOT        core   WO     any value: copy every counter into its snapshot
 0x10C    CORE_STATUS     core   RO     [7:0] TX credits held (saturates at 255), [15:8] undo occupancy,
-                                       [23:16] release occupancy, [24] RX restoring
+                                       [23:16] release occupancy, without the header held on ``rxh_``
+                                       (a full buffer reads 20 while the oldest header waits on
+                                       ``rxh_``), [24] RX restoring
 0x200    counter 0 LO    core   RO     snapshot bits [31:0]; counter *n* LO at 0x200 + 8n
 0x204    counter 0 HI    core   RO     [15:0] snapshot bits [47:32]; counter *n* HI at 0x204 + 8n
 ======== =============== ====== ====== =================================================================
 
+Bits that the table does not name read 0, and writes to them are ignored.
 Writes to RO registers are ignored and reads of WO registers return 0, both
 with OKAY. Every other offset gets ERROR.
 
@@ -93,10 +101,13 @@ counter  name                  counts
 3        tx_flits              flits presented on ``txf_``
 4        rx_flits              flits taken on ``rxf_``, cancelled ones too
 5        rx_headers            headers sent on ``rxh_``
-6        rx_dropped            short headers dropped for no context, valid 0 or another epoch
-7        rx_bad_verdicts       bad verdicts
-8        rx_restored           undo entries restored
-9        rx_verdict_errors     verdicts with no flit to judge
+6        rx_dropped            short headers dropped for no context, valid 0 or another epoch, as
+                               the drops happen, in flits that are later cancelled and in
+                               replays too
+7        rx_bad_verdicts       bad verdicts that judge a flit
+8        rx_restored           undo entries restored; only a header that writes a context pushes
+                               one
+9        rx_verdict_errors     verdicts with no flit to judge, good or bad
 ======== ===================== ==================================================================
 
 Requests that meet
@@ -107,11 +118,13 @@ case                                            outcome
 =============================================== ================================================================
 back-to-back headers on one stream              full rate; each header sees the previous one's context (TX and RX)
 read and write of one context entry in a cycle  the macro returns the old word; forwarding supplies the new one
-invalidation against headers of that stream     the first header of the stream to reach the TX decision stage after
+invalidation against headers of that stream     the first header of the stream to reach the TX read stage after
 in flight                                       the bit is set goes full; a set and a clear in one cycle leave it set
 INVALIDATE response                             given only after the bit is set
-``txf_resync`` during traffic                   every refresh bit set in the cycle after; headers already past the
-                                                decision stage are unaffected
+``txf_resync`` during traffic                   sampled at edge P, it sets every refresh bit at P+1; on each stream
+                                                the first header taken at or after P goes full, or instead an older
+                                                header of the stream still in the skid buffer at P; headers that
+                                                left the skid buffer before P are unaffected
 verdict and flit in the same cycle              the verdict judges an older flit; a bad one cancels the flit of
                                                 the same cycle too
 good verdict before a flit's last header        the later headers are marked verified as they reach write-back
@@ -123,6 +136,9 @@ AHB access to a core register during a core     ERROR response, without reaching
 reset or sweep
 core reset while a core access waits            ERROR response; the access may or may not have taken effect
 fab reset while a core access is in flight      the access takes effect at most once; no response is given
-header offered in the cycle a core reset        not taken: ``txh_ready`` is 0 from the edge on which the domain
-asserts                                         reset asserts
+header offered in the cycle a core reset        taken at the first clk_core edge after ``rst_core_n`` falls, where
+asserts                                         ``txh_ready`` is still 1, and lost with the pipelines like every
+                                                header taken up to that edge; ``txh_ready`` is 0 at every later
+                                                edge until the sweep is done and is next 1 at the 131st edge
+                                                after the rise
 =============================================== ================================================================

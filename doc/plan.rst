@@ -97,7 +97,7 @@ with context *c*:
 The header is sent short when all of these hold, and full otherwise:
 
 * the stream has a context and ``c.valid`` is 1;
-* the stream's refresh bit is 0 when the header reaches the decision stage;
+* the stream's refresh bit is 0 when the header reaches the read stage;
 * ``1 <= ds <= 16`` and ``-2048 <= da <= 2047``;
 * ``x`` is 0.
 
@@ -169,6 +169,13 @@ entry for every header that is accepted or in flight and not yet in a closed
 flit, so no header is lost to a full queue. While credits are held the queue
 stays empty and ``txh_ready`` stays 1, so TX takes one header per cycle.
 
+With no credit at all, TX takes full headers (one to a flit) until eight
+reserve the eight queue entries and a ninth waits in the skid buffer, nine in
+all. It then holds ``txh_ready`` at 0. The first credit that returns lets the
+ninth header take the freed entry, and ``txh_ready`` rises again once a
+further entry is free. Short headers share flits, so more of them are taken
+before the queue is full.
+
 RX pipeline
 ~~~~~~~~~~~
 
@@ -184,8 +191,8 @@ address        bank and entry drive the macro's read port; stream matches agains
 loop           read data, or the newest in-flight update of the same stream; epoch
                check; sequence and line add; the new context is registered and feeds
                the next header in the next cycle
-write-back     new context to the macro; undo entry pushed; rebuilt header pushed into
-               the release buffer
+write-back     new context to the macro; undo entry pushed, only by a header that writes
+               a context; rebuilt header pushed into the release buffer
 release        ``rxh_`` output register, from the release buffer head once its flit is
                verified
 ============== ========================================================================
@@ -267,11 +274,18 @@ Refresh bitmap and invalidation
 
 TX has one refresh bit per context stream. A core reset, ``txf_resync`` and a
 write to INVALIDATE_ALL set every bit. A write to INVALIDATE sets one. The
-decision stage reads the stream's bit and clears it. When a set and a clear of
-one bit fall in the same cycle, the bit stays set. The rule for firmware is
-therefore: the first header of the stream to reach the decision stage after
-the set is sent full. That header may have been accepted before the AHB
-response.
+read stage reads the stream's bit and clears it. A header that enters the
+read stage on the edge that sets the bit sees it set, and when a set and a
+clear of one bit fall in the same cycle, the bit stays set. The rule for
+firmware is therefore: the first header of the stream to reach the read
+stage after the set is sent full. That header may have been accepted before
+the AHB response.
+
+``txf_resync`` sampled at edge P sets every bit at P+1. On each stream, the
+first header taken at or after P is then sent full, unless an older header
+of the stream still waits in the skid buffer at P (behind a full flit
+queue). That older header goes full instead, and the later one is sent as
+the rules allow. Headers that left the skid buffer before P are unaffected.
 
 The INVALIDATE write completes on AHB only after the core side has set the
 bit.
@@ -321,39 +335,51 @@ Crossings
 Resets
 ------
 
-``rst_core_n``, ``rst_fab_n`` and ``rst_hst_n`` are asynchronous and active
-low. Each goes through its domain's ``hce_reset_sync``: two flops that assert
-asynchronously and release on the clock, then one plain flop. The plain flop's
-output is the domain's reset, so the domain's reset both asserts and releases
-on a clock edge, and handshake outputs are gated by it. Every other flop takes
-this reset synchronously. In ``shift``, ``scan_mode`` holds the domain resets
-released.
+``rst_core_n``, ``rst_fab_n`` and ``rst_hst_n`` are active low. Each may fall
+at any time and goes to its domain's ``hce_reset_sync``, where one plain flop
+samples it at every edge. That flop's output gates the domain's handshake
+outputs, so they are 0 from the first edge at which the input is seen low.
+Every other flop of the domain is cleared synchronously at each edge at which
+both the input and the sampling flop are low. Call E1 the first edge after
+the input falls and R+1 the first edge after it rises. The clear then acts at
+E2 and every later edge up to R, and the domain takes its inputs at R+1
+exactly as at any later edge. In ``shift``, ``scan_mode`` holds the domain
+resets released.
+
+The rise thus reaches every register of the domain directly, where a
+synchronizer would have cost two edges of input. The SDC bounds it to half
+the domain's period, and the NIC releases each reset from a register on the
+same clock. A rise that comes close to an edge could be taken at that edge by
+some registers and at the next by others.
 
 Each reset's minimum length is 2 cycles of its own clock while that clock
-runs. The domain's reset then asserts within 2 edges of the falling input and
-releases 3 edges after the rising one, so every register sees at least one
-edge in reset.
+runs. The input is then low at two edges in a row, so every register sees at
+least one clearing edge.
 
 ========== =====================================================================================
 reset      what a reset of this domain alone does
 ========== =====================================================================================
 core       Clears both pipelines, the TX flit queue and credit count, the RX flit buffer, credit
            count, undo log and release buffer, and the counters. Sets the whole refresh bitmap.
-           Then sweeps every context of both directions to zero (valid 0, epoch 0) in 128 cycles,
-           all banks at once. ``txh_ready``, ``rxh_valid``, ``txf_valid`` and ``rxf_credit`` are 0
-           from the edge on which the reset asserts until the sweep is done. No AHB access to a
-           core register is taken meanwhile: each completes with ERROR.
-fab        Clears the AHB side. A request in flight to the core side is withdrawn. If the core
+           Then sweeps every context of both directions to zero (valid 0, epoch 0) at R+2 to
+           R+129, all banks at once. ``txh_ready``, ``rxh_valid``, ``txf_valid`` and ``rxf_credit``
+           are 0 at E2 and every later edge until the sweep is done, and ``txh_ready`` is next 1 at
+           R+131. No AHB access to a core register is taken meanwhile: each completes with ERROR.
+fab        Clears the AHB side, and the fab side's view of the core, so STATUS bit 0 reads 0 for
+           address phases at R+1 and R+2. A request in flight to the core side is withdrawn. If the core
            side has already seen it, the access takes effect there once and its response is lost.
            After the reset the fab side sends no request until the acknowledge of any earlier
            one has fallen, so a stale acknowledge is ignored.
-hst        Clears both DMA stages to zero.
+hst        Clears both DMA stages to zero. ``dma_out`` is 0 after E2 up to and including R+1,
+           and after R+2 holds the word taken at R+1.
 ========== =====================================================================================
 
 The link layer is told of our core reset by ``rst_core_n`` itself. It clears
 the RX credits that it holds and its pending verdicts when our core reset
-asserts, sends only on credits returned afterwards, and returns its own
-receive credits on ``txf_credit`` once the reset has ended. After either
+asserts, and ignores ``rxf_credit`` at every clk_core edge at which
+``rst_core_n`` is low, since ``rxf_credit`` can still be 1 at E1. It sends
+only on credits returned afterwards, and may return its own receive credits
+on ``txf_credit`` from R+1 on, where each one counts. After either
 end's core reset the link retrains and pulses ``txf_resync``, which sets the
 whole refresh bitmap, so the partner's TX sends every stream full before any
 short header. Short headers that arrive in between find no valid context and
