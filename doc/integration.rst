@@ -288,10 +288,8 @@ port            clock    minimum length                      a reset of this dom
 
 From E2 until the sweep is done, ``txh_ready``, ``rxh_valid``, ``txf_valid``
 and ``rxf_credit`` are 0, and every AHB access to a core register completes
-with ERROR. The sweep writes at R+2 to R+129, and ``txh_ready`` is next 1 at
-R+131. STATUS bit 0 shows when the core is active again. A fab reset clears
-the fab side's view of the core, so STATUS bit 0 reads 0 for address phases
-at R+1 and R+2 of clk_fab even while the core is active.
+with ERROR. STATUS bit 0 shows when the core is active again, except just
+after a fab reset (interface notes, Register map).
 
 The link layer learns of our core reset from ``rst_core_n`` itself, so the
 parent wires the same signal to it. The link layer must:

@@ -363,10 +363,10 @@ core       Clears both pipelines, the TX flit queue and credit count, the RX fli
            count, undo log and release buffer, and the counters. Sets the whole refresh bitmap.
            Then sweeps every context of both directions to zero (valid 0, epoch 0) at R+2 to
            R+129, all banks at once. ``txh_ready``, ``rxh_valid``, ``txf_valid`` and ``rxf_credit``
-           are 0 at E2 and every later edge until the sweep is done, and ``txh_ready`` is next 1 at
-           R+131. No AHB access to a core register is taken meanwhile: each completes with ERROR.
-fab        Clears the AHB side, and the fab side's view of the core, so STATUS bit 0 reads 0 for
-           address phases at R+1 and R+2. A request in flight to the core side is withdrawn. If the core
+           are 0 at E2 and every later edge until the sweep is done. No AHB access to a core
+           register is taken meanwhile: each completes with ERROR.
+fab        Clears the AHB side and its view of the core (STATUS bit 0). A request in flight to
+           the core side is withdrawn. If the core
            side has already seen it, the access takes effect there once and its response is lost.
            After the reset the fab side sends no request until the acknowledge of any earlier
            one has fallen, so a stale acknowledge is ignored.
