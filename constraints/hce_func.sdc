@@ -68,16 +68,17 @@ set_output_delay {*}$fab -max 1000 $ahb_outputs
 set_output_delay {*}$fab -min 0 $ahb_outputs
 
 # RESETS
-# Each raw reset may fall at any time and is sampled by one flop of its
+# Each raw reset may fall at any time and is sampled by a flop of its
 # domain's hce_reset_sync. Its rise also ends the clear of every register in
 # the domain directly, so that inputs count from the first edge after it,
 # and the NIC releases it from a register on the same clock. Each is given
 # its domain's clock at the port, not at the registers' mean arrival, since
 # its bound below ignores clock latency. Each is bounded to half its
 # domain's period, so that every register sees a rise within one cycle.
-# Their removal has no hold check here: the NIC's own clock latency and
-# register keep a synchronous rise clear of the edge before, which the
-# parent checks in flat timing.
+# Their removal has no hold check: a rise that reaches a register before
+# that register's last edge in reset only lets it take that edge's inputs,
+# which the partner, itself still in reset, leaves idle. The first clearing
+# edge comes from the synchronizer's flops alone.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_hst 0 [get_ports rst_hst_n]
 set_input_delay -clock clk_fab 0 [get_ports rst_fab_n]

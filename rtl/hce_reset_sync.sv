@@ -8,18 +8,21 @@ module hce_reset_sync (
 );
 
     logic active;
+    logic previous;                          // active one edge earlier
 
-    // Holds the active level, so a flop that powers up at 0 starts in reset.
+    // Both hold the active level, so flops that power up at 0 start in reset.
     always_ff @(posedge clk) begin
-        active <= reset_n | bypass;
+        active   <= reset_n | bypass;
+        previous <= active;
     end
 
-    // The clear starts one edge after the input falls, with the gate on the
-    // handshake outputs. It ends with the input itself, so that the domain
-    // takes its inputs from the first edge after the rise. The rise is
-    // therefore timed to every register of the domain (the max delay in the
-    // SDC), where a synchronizer would have cost two edges.
-    assign reset = ~(active | reset_n | bypass);
+    // The first clear follows from the two flops alone, so it acts even when
+    // the input is low at one edge only or rises early at a register. Later
+    // clears end with the input itself, so that the domain takes its inputs
+    // from the first edge after the rise. That rise is timed to every
+    // register of the domain (the max delay in the SDC), where a
+    // synchronizer would have cost two edges.
+    assign reset = ~bypass & ~active & (previous | ~reset_n);
     assign reset_sampled = ~active;
 
 endmodule
