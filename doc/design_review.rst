@@ -6,7 +6,8 @@ requirements and the plan, and a second time from the plan and the
 requirements alone. Each row is a case that broke the plan, worked step by
 step, with the fix and the test or run that covers it. Rows R1 to R10 come from
 the first review, S1 to S5 from the second, M1 from the model check of the
-RX pipeline, and T1 from a bench run on the released design.
+RX pipeline, T1 from a bench run on the released design, and U1 and U2 from
+a review of T1's fix by a reviewer who had no part in it.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +181,24 @@ RX pipeline, and T1 from a bench run on the released design.
        period in the SDC) and the parent releases each reset from a register
        on the same clock. The context sweep starts from the sampled flop.
      - bench run ``reset_release``, each reset at its minimum length
+   * - U1
+     - With T1's first fix the clear ended wherever a register saw the input
+       high. A 2-cycle reset has one clearing edge, E2, which is also R. A
+       rise that reached a register before that register's clock edge, as
+       the SDC allows with no hold check and clock arrivals of 257 to
+       331 ps, left it uncleared. Simulated with the sampling flop seeing
+       the input 0.3 ns late: no register was cleared, TX kept 3 credits and
+       reached 11 when the link layer returned its 8, and RX never returned
+       a credit again.
+     - high
+     - The clear at E2 follows from the sampling flop and a second flop
+       alone. Later clears still end with the input, so R+1 does not move.
+     - the reset change's own simulation of the case; bench run
+       ``reset_release`` for the release edges
+   * - U2
+     - A reset input low at one edge only gated the handshake outputs for a
+       cycle and cleared nothing, so a flit on ``txf_`` was lost with its
+       credit spent and RX kept credits that the link layer had cleared.
+     - low (below the minimum length)
+     - The same second flop: such a pulse clears the domain at E2.
+     - bench run ``reset_release``, a one-edge pulse of each reset

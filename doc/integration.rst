@@ -269,7 +269,8 @@ applied alone or together, in any order. Each may fall at any time. Call E1
 the first edge of the domain's clock after the fall and R+1 the first after
 the rise. The domain's handshake outputs are 0 from E1, its registers are
 cleared at E2 and every later edge up to R, and it takes its inputs at R+1
-exactly as at any later edge. The rise reaches every register of the domain
+exactly as at any later edge. An input that is low at one edge only still
+resets the domain, which then takes inputs from E3. The rise reaches every register of the domain
 directly, within half a period of the pin, so the parent releases each reset
 from a register on the domain's clock, as AHB-Lite asks of HRESETn. A rise
 that comes close to an edge could be taken at that edge by some registers

@@ -339,22 +339,25 @@ Resets
 at any time and goes to its domain's ``hce_reset_sync``, where one plain flop
 samples it at every edge. That flop's output gates the domain's handshake
 outputs, so they are 0 from the first edge at which the input is seen low.
-Every other flop of the domain is cleared synchronously at each edge at which
-both the input and the sampling flop are low. Call E1 the first edge after
-the input falls and R+1 the first edge after it rises. The clear then acts at
-E2 and every later edge up to R, and the domain takes its inputs at R+1
-exactly as at any later edge. In ``shift``, ``scan_mode`` holds the domain
-resets released.
+Call E1 that edge and R+1 the first edge after the input rises. Every other
+flop of the domain is cleared synchronously at E2, from the sampling flop
+and a second flop behind it alone, and at every later edge at which both the
+input and the sampling flop are low. The clear thus acts at E2 and every
+later edge up to R, and the domain takes its inputs at R+1 exactly as at any
+later edge. In ``shift``, ``scan_mode`` holds the domain resets released.
 
 The rise thus reaches every register of the domain directly, where a
 synchronizer would have cost two edges of input. The SDC bounds it to half
 the domain's period, and the NIC releases each reset from a register on the
-same clock. A rise that comes close to an edge could be taken at that edge by
-some registers and at the next by others.
+same clock. A rise that comes close to R+1 could be taken at R+1 by some
+registers and at R+2 by others. A rise that reaches a register before its
+own edge R only lets it take R's inputs, which the partner, still in reset,
+leaves idle, and the clear at E2 does not depend on the input at all.
 
 Each reset's minimum length is 2 cycles of its own clock while that clock
-runs. The input is then low at two edges in a row, so every register sees at
-least one clearing edge.
+runs, so that E2 is at most R and inputs count from R+1. An input that is
+low at one edge only still resets the domain: the clear acts at E2, which is
+then the first edge after the rise, and inputs count from E3.
 
 ========== =====================================================================================
 reset      what a reset of this domain alone does

@@ -49,7 +49,7 @@ reason = "the AHB-Lite subordinate takes every beat as a single access, has no p
 scheme = "other"
 from = ["rst_core_n", "rst_hst_n", "rst_fab_n"]
 modes = ["func"]
-reason = "outside resets. Each falls at any time and is sampled by one flop of its domain's hce_reset_sync, which gates the handshake outputs and starts the clear one edge later. Its rise ends the clear of every register of the domain directly, so that inputs count from the first edge after it, and the NIC releases it synchronously to the domain's clock (integration notes, Resets). The SDC bounds each to half its domain's period"
+reason = "outside resets. Each falls at any time and is sampled by a flop of its domain's hce_reset_sync, which gates the handshake outputs. That flop and a second one behind it start the clear one edge later, whatever the input does then. The rise ends later clears of every register of the domain directly, so that inputs count from the first edge after it, and the NIC releases it synchronously to the domain's clock (integration notes, Resets). The SDC bounds each to half its domain's period"
 
 [[crossing]]
 scheme = "other"
