@@ -64,6 +64,8 @@ package hce_bench_pkg;
     // Core reset tracking
     int     core_low_edges;
     longint core_since_rise;
+    bit     core_clearing;
+    bit     quiet_reported[string];
     bit     core_started;
     bit     core_quiet;
 
@@ -163,6 +165,7 @@ package hce_bench_pkg;
       core_edge = 0;
       core_low_edges = 0;
       core_since_rise = 1000000;
+      core_clearing = 1'b0;
       core_started = 1'b0;
       core_quiet = 1'b0;
       tx_model = new(8);
@@ -669,6 +672,8 @@ package hce_bench_pkg;
       // TX credits
       // The link's own sixteen credits go out once it has seen rst_core_n
       // high at an edge, so the first is taken at the second edge after the rise.
+      // After a reset low at one edge only, that is also the first edge at
+      // which the domain takes its inputs.
       if (core_since_rise == longint'(tx_credit_start)) begin
         tx_credit_owed += LINK_BUFFER_DEPTH;
       end
@@ -685,19 +690,20 @@ package hce_bench_pkg;
     endfunction
 
     // CORE DOMAIN MONITORS
+    // Each output is reported at its first wrong edge of a reset only, so
+    // that a reset that failed to act leaves room for the other messages.
+    function void check_quiet_output(string name, logic value);
+      if (value !== 1'b0 && !quiet_reported.exists(name)) begin
+        quiet_reported[name] = 1'b1;
+        fail($sformatf("%s is not 0 while the core is in reset or sweeping (first such edge of this reset)", name));
+      end
+    endfunction
+
     function void check_core_quiet(core_sample_t sample);
-      if (sample.txh_ready !== 1'b0) begin
-        fail("txh_ready is not 0 while the core is in reset or sweeping");
-      end
-      if (sample.rxh_valid !== 1'b0) begin
-        fail("rxh_valid is not 0 while the core is in reset or sweeping");
-      end
-      if (sample.txf_valid !== 1'b0) begin
-        fail("txf_valid is not 0 while the core is in reset or sweeping");
-      end
-      if (sample.rxf_credit !== 1'b0) begin
-        fail("rxf_credit is not 0 while the core is in reset or sweeping");
-      end
+      check_quiet_output("txh_ready", sample.txh_ready);
+      check_quiet_output("rxh_valid", sample.rxh_valid);
+      check_quiet_output("txf_valid", sample.txf_valid);
+      check_quiet_output("rxf_credit", sample.rxf_credit);
     endfunction
 
     function bit monitor_tx_accept(core_sample_t sample);
@@ -771,6 +777,7 @@ package hce_bench_pkg;
     endfunction
 
     function void flush_core();
+      quiet_reported.delete();
       tx_model.reset();
       rx_model.reset();
       tx_expect.delete();
@@ -842,6 +849,10 @@ package hce_bench_pkg;
       core_drive_t drive;
       bit          taken;
       core_edge++;
+
+      // The edge after the first one with rst_core_n low clears the domain
+      // even when the reset has risen before it, so inputs there are lost.
+      core_clearing = !sample.rst_core_n || core_low_edges == 1;
       if (!sample.rst_core_n) begin
         core_low_edges++;
         core_since_rise = 0;
@@ -864,7 +875,7 @@ package hce_bench_pkg;
         taken = monitor_tx_accept(sample);
         monitor_tx_flit(sample);
         monitor_rx_header(sample);
-        if (sample.rst_core_n && sample.txf_credit === 1'b1) begin
+        if (!core_clearing && sample.txf_credit === 1'b1) begin
           tx_credit_balance++;
         end
       end

@@ -222,11 +222,11 @@ module hce_tb;
   end
 
   // HOST DMA
-  // The model follows the specified domain reset: both stages clear at an
-  // edge at which rst_hst_n is low and was low at the edge before.
+  // The model follows the specified domain reset: both stages clear at the
+  // edge after the first edge at which rst_hst_n is low, whether or not it
+  // is still low there, and at every later edge at which it is low.
   logic [575:0] dma_stage_one = '0;
   logic [575:0] dma_stage_two = '0;
-  bit           hst_low_before = 1'b0;
   bit           hst_clear;
   int           hst_low_edges = 0;
   bit           hst_started = 1'b0;
@@ -234,6 +234,7 @@ module hce_tb;
   always @(posedge clk_hst) begin
     logic [575:0] next_dma;
     bit           transition;
+    hst_clear = hst_low_edges == 1 || (hst_low_edges > 1 && !rst_hst_n);
     if (!rst_hst_n) begin
       hst_low_edges++;
     end else begin
@@ -243,10 +244,8 @@ module hce_tb;
     if (hst_started && dma_out !== dma_stage_two && !(transition && dma_out === '0)) begin
       bench.fail("dma_out differs from dma_in two clk_hst cycles earlier");
     end
-    hst_clear = !rst_hst_n && hst_low_before;
     dma_stage_two = hst_clear ? '0 : dma_stage_one;
     dma_stage_one = hst_clear ? '0 : dma_in;
-    hst_low_before = !rst_hst_n;
     if (!rst_hst_n && hst_low_edges >= 3) begin
       hst_started = 1'b1;
     end
@@ -1614,10 +1613,15 @@ module hce_tb;
   endtask
 
   // RESET RELEASE
-  // Every reset here is held low for exactly two periods of its own clock and
-  // rises 150 ps after edge R of that clock, so R+1 is the first edge that
-  // sees it high.
+  // A minimum-length reset here is held low for exactly two periods of its
+  // own clock and rises 150 ps after edge R of that clock, so R+1 is the
+  // first edge that sees it high.
   localparam real RELEASE_DELAY_NS = 0.15;
+
+  // A reset low at one edge falls 150 ps after edge E0 and rises this part
+  // of a period after E1, so that E1 alone sees it low. Its domain must still
+  // clear at E2 and take its inputs from E3 on.
+  localparam real ONE_EDGE_RISE = 0.5;
 
   function automatic string response_name(int response);
     case (response)
@@ -1853,13 +1857,15 @@ module hce_tb;
     wait_core_active();
   endtask
 
-  function automatic string describe_dma(logic [575:0] word, logic [575:0] taken[$]);
+  // taken[0] is the word taken at the edge named by first_edge.
+  function automatic string describe_dma(logic [575:0] word, logic [575:0] taken[$], string edge_name,
+                                         int first_edge);
     if (word === '0) begin
       return "zero";
     end
     foreach (taken[j]) begin
       if (word === taken[j]) begin
-        return $sformatf("the word taken at edge R+%0d", j + 1);
+        return $sformatf("the word taken at edge %s%0d", edge_name, j + first_edge);
       end
     end
     return "a word not taken since the reset";
@@ -1879,8 +1885,187 @@ module hce_tb;
         @(negedge clk_hst);
         if (dma_out !== taken[k - 2]) begin
           bench.fail($sformatf("after clk_hst edge R+%0d dma_out holds %s, expected the word taken at edge R+%0d", k,
-                               describe_dma(dma_out, taken), k - 1));
+                               describe_dma(dma_out, taken, "R+", 1), k - 1));
         end
+      end
+    end
+  endtask
+
+  // RESETS LOW AT ONE EDGE
+  // Link-layer pulses are planned as for a minimum-length reset, here from
+  // edge E1 on. first_edge returns E1.
+  task automatic one_edge_core_reset(int credit_first, int credit_count, output longint first_edge);
+    wait_core(1);
+    first_edge = bench.core_edge + 2;
+    for (int i = 0; i < credit_count; i++) begin
+      bench.credit_edges[first_edge + longint'(credit_first + i)] = 1'b1;
+    end
+    @(posedge clk_core);
+    #(RELEASE_DELAY_NS);
+    rst_core_n = 1'b0;
+    @(posedge clk_core);
+    #(core_period_ns * ONE_EDGE_RISE);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic one_edge_fab_reset();
+    @(posedge clk_fab);
+    #(RELEASE_DELAY_NS);
+    rst_fab_n = 1'b0;
+    @(posedge clk_fab);
+    #(2.0 * ONE_EDGE_RISE);
+    rst_fab_n = 1'b1;
+  endtask
+
+  // Core: credits, counters and contexts of both directions cleared
+  task automatic one_edge_core();
+    localparam int RX_FIRST = 900;
+    localparam int TX_FIRST = 500;
+    localparam int STREAMS = 8;
+    longint      values[COUNTER_COUNT];
+    longint      first_edge;
+    logic [31:0] data;
+    int          credit_start;
+    int          response;
+
+    // Contexts on both sides, counts and TX credits
+    bench.link_mode = MODE_FAREND;
+    bench.far_setup(RX_FIRST, STREAMS);
+    drain("RX contexts before a core reset low at one edge");
+    bench.link_mode = MODE_LOOPBACK;
+    for (int s = TX_FIRST; s < TX_FIRST + STREAMS; s++) begin
+      bench.push_header(s, bench.full_header(s), 0);
+      bench.push_header(s, bench.short_header(s), 0);
+    end
+    drain("TX contexts before a core reset low at one edge");
+    read_snapshots(values);
+    ahb_read(ADDRESS_CORE_STATUS, data);
+    if (values[0] == 0 || values[4] == 0 || data[7:0] == 8'd0) begin
+      bench.fail("counters or TX credits are zero before the core reset at one edge, so their clearing is not shown");
+    end
+
+    // Reset, with the link layer returning no credits
+    credit_start = bench.tx_credit_start;
+    bench.tx_credit_start = -1;
+    one_edge_core_reset(0, 0, first_edge);
+
+    // Sweep runs again
+    wait_core(20);
+    ahb_read(ADDRESS_STATUS, data);
+    if (data[0] !== 1'b0) begin
+      bench.fail("STATUS bit 0 reads 1 twenty core cycles after rst_core_n low at E1 only, expected 0 (sweep)");
+    end
+    ahb_access(1'b0, ADDRESS_CORE_STATUS, 32'd0, 3'd2, 1'b0, data, response);
+    if (response != RESP_ERROR) begin
+      bench.fail($sformatf("CORE_STATUS read in the sweep after rst_core_n low at E1 only gave %s, expected ERROR",
+                           response_name(response)));
+    end
+    wait_core_active();
+    ahb_expect_value(ADDRESS_STATUS, 32'd1, 32'd1);
+
+    // Nothing kept
+    ahb_read(ADDRESS_CORE_STATUS, data);
+    if (data[7:0] != 8'd0) begin
+      bench.fail($sformatf("CORE_STATUS shows %0d TX credits after rst_core_n low at E1 only, none returned, not 0",
+                           data[7:0]));
+    end
+    read_snapshots(values);
+    for (int counter = 0; counter < COUNTER_COUNT; counter++) begin
+      if (values[counter] != 0) begin
+        bench.fail($sformatf("counter %0d snapshot is %0d after rst_core_n low at E1 only, expected 0", counter,
+                             values[counter]));
+      end
+    end
+
+    // Credits returned late
+    for (int i = 0; i < 8; i++) begin
+      bench.credit_edges[bench.core_edge + 2 + longint'(i)] = 1'b1;
+    end
+    wait_core(20);
+    ahb_read(ADDRESS_CORE_STATUS, data);
+    if (data[7:0] != 8'd8) begin
+      bench.fail($sformatf("CORE_STATUS shows %0d TX credits after eight returned since the core reset, expected 8",
+                           data[7:0]));
+    end
+
+    // Short headers from the far end find no context
+    bench.link_mode = MODE_FAREND;
+    for (int s = RX_FIRST; s < RX_FIRST + STREAMS; s++) begin
+      bench.far_send(s, bench.short_header(s), 1'b1);
+    end
+    drain("RX after a core reset low at one edge");
+    check_counters("RX after a core reset low at one edge");
+
+    // Every TX stream full first
+    bench.link_mode = MODE_LOOPBACK;
+    for (int round = 0; round < 3; round++) begin
+      for (int s = TX_FIRST; s < TX_FIRST + STREAMS; s++) begin
+        bench.push_header(s, bench.short_header(s), 0);
+      end
+    end
+    drain("TX after a core reset low at one edge");
+    check_counters("TX after a core reset low at one edge");
+
+    // Credits from E3 on count
+    one_edge_core_reset(2, 8, first_edge);
+    wait_core_active();
+    ahb_read(ADDRESS_CORE_STATUS, data);
+    if (data[7:0] != 8'd8) begin
+      bench.fail($sformatf("txf_credit at core edges E3 to E10, rst_core_n low at E1 only: %0d TX credits, not 8",
+                           data[7:0]));
+    end
+    bench.tx_credit_start = credit_start;
+  endtask
+
+  // Fab: SCRATCH cleared, and the first access at E3
+  task automatic one_edge_fab();
+    logic [31:0] data;
+    logic [31:0] scratch;
+    int          response;
+
+    // Read at E3
+    scratch = $urandom | 32'd1;
+    ahb_write(ADDRESS_SCRATCH, scratch);
+    ahb_expect_value(ADDRESS_SCRATCH, scratch, '1);
+    one_edge_fab_reset();
+    access_after_release(2, 1'b0, ADDRESS_SCRATCH, 32'd0, data, response);
+    if (response != RESP_OKAY || data !== 32'd0) begin
+      bench.fail($sformatf("SCRATCH of %h reads %h with %s at fab edge E3, rst_fab_n low at E1 only, not 0",
+                           scratch, data, response_name(response)));
+    end
+
+    // Write at E3
+    scratch = $urandom | 32'd1;
+    one_edge_fab_reset();
+    access_after_release(2, 1'b1, ADDRESS_SCRATCH, scratch, data, response);
+    ahb_access(1'b0, ADDRESS_SCRATCH, 32'd0, 3'd2, 1'b0, data, response);
+    if (response != RESP_OKAY || data !== scratch) begin
+      bench.fail($sformatf("SCRATCH reads %h with %s after a write of %h at fab edge E3, rst_fab_n low at E1 only",
+                           data, response_name(response), scratch));
+    end
+  endtask
+
+  // Hst: dma_out zero after E2 and E3, then after edge k+1 the word taken at k
+  task automatic one_edge_hst(int edges);
+    logic [575:0] taken[$];
+    logic [575:0] expected;
+    @(posedge clk_hst);
+    #(RELEASE_DELAY_NS);
+    rst_hst_n = 1'b0;
+    @(posedge clk_hst);
+    taken.push_back(dma_in);
+    #(1.0 * ONE_EDGE_RISE);
+    rst_hst_n = 1'b1;
+
+    for (int k = 2; k <= edges; k++) begin
+      @(posedge clk_hst);
+      taken.push_back(dma_in);
+      @(negedge clk_hst);
+      expected = (k <= 3) ? '0 : taken[k - 2];
+      if (dma_out !== expected) begin
+        bench.fail($sformatf("after clk_hst edge E%0d dma_out holds %s, expected %s (rst_hst_n low at E1 only)", k,
+                             describe_dma(dma_out, taken, "E", 1),
+                             (k <= 3) ? "zero" : $sformatf("the word taken at edge E%0d", k - 1)));
       end
     end
   endtask
@@ -1914,6 +2099,14 @@ module hce_tb;
       release_hst(12);
       repeat ($urandom_range(20, 5)) @(posedge clk_hst);
     end
+
+    // Resets low at one edge
+    repeat (2) begin
+      one_edge_hst(12);
+      repeat ($urandom_range(20, 5)) @(posedge clk_hst);
+    end
+    one_edge_fab();
+    one_edge_core();
 
     drain("reset release");
     check_counters("reset release");
