@@ -193,8 +193,9 @@ a review of T1's fix by a reviewer who had no part in it.
      - high
      - The clear at E2 follows from the sampling flop and a second flop
        alone. Later clears still end with the input, so R+1 does not move.
-     - the reset change's own simulation of the case; bench run
-       ``reset_release`` for the release edges
+     - a simulation made for the review, with the sampling flop delayed,
+       which the project does not keep; bench run ``reset_release`` for the
+       release edges
    * - U2
      - A reset input low at one edge only gated the handshake outputs for a
        cycle and cleared nothing, so a flit on ``txf_`` was lost with its

@@ -24,6 +24,11 @@ signoff's extraction, 5% OCV and the specification's uncertainty. When a
 later run is recorded, this section is replaced as a whole. The other
 sections give rules and design facts that do not change from run to run.
 
+The resets now release at the first edge after each input rises (section
+Resets), a change made after release 1.2 whose layout has not yet been
+signed off. The figures here are release 1.2's, and the reset paths of the
+changed design are not in them.
+
 Signoff's verdict is SIGNOFF PASS: 29 checks pass, and five have nothing to
 judge (antenna, rebuilt, levels, faults, record). ``signoff run --release``
 on the same database passes as well, and every project check passes. Every

@@ -31,6 +31,7 @@ run stage reached               commit  WNS   TNS    hold  overflow DRC    cells
 17  ECO on run 15's block, copy 9c9a812 +2.5  0      +9.6  n/r      n/r    n/r    n/r
 18  clean make signoff, FAIL    9d08818 +20.1 0      +8.2  0        0      57,983 9,607
 19  clean make signoff, PASS    bd2452d +17.2 0      +7.7  0        0      57,984 9,607
+20  routed, stopped in the ECO  ad28002 -14.0 n/r    n/r   0        n/r    n/r    n/r
 === =========================== ======= ===== ====== ===== ======== ====== ====== =====
 
 Records:
@@ -55,6 +56,7 @@ Records:
 - `20_clean_signoff_run18.rst`: ``make signoff`` from a clean clone with the macro clock trim and the ECO timed on the extraction (run 18): every margin kept, the skew schedule met, SIGNOFF FAIL on a buffer and a net of one name
 - `19_eco_estimates.rst`: the ECO sessions repeated on run 15's routed block (run 17), where its setup margin went, and the macro clock trim tried on run 15's global routes
 - `21_release_1_2.rst`: ``make signoff`` from a clean clone with SIGNOFF PASS and every margin kept (run 19), and release 1.2 with its ``signoff run --release`` verdict
+- `22_reset_release.rst`: the reset release at the first edge after each rise, its bench run, the placement that stopped the first version, the review's two faults, and run 20, the first clean ``make signoff`` of the changed RTL, stopped before signoff
 - `pictures/routed_1_2.png`: run 19's routed block (release 1.2), spare islands in orange
 - `skew_schedule.csv`: the skew schedule of the last recorded run, written by ``make schedule-table``
 - `11_view_readback.rst`: the hand-off views of run 08 read back into a fresh session

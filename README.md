@@ -14,7 +14,17 @@ The block is one flat level, `hce`, in ASAP7 at 1.0625 GHz.
 
 ![Routed block: TX lane north (red), RX lane south (blue), CSR (green), DMA stages (purple), other logic and repair buffers (grey), spare-cell islands (orange), context macros (dark), routed clock nets (black)](runs/pictures/routed_1_2.png)
 
-The design is signed off by run 19 (`runs/21_release_1_2.rst`): `make
+The current design is not signed off. Its RTL changed after release 1.2 so
+that each domain takes its inputs from the first edge after its reset
+input rises (`runs/22_reset_release.rst`). On that RTL the bench, coverage
+and mutants pass in signoff, and CI passes, but its first clean `make
+signoff` (run 20, commit ad28002) routed with no router violations and
+was stopped in its timing ECO when the working session ended, so no
+layout of it has been signed off yet. Until one is, the figures below and
+the picture are those of release 1.2, whose resets release three edges
+after the input rises.
+
+Release 1.2's design is signed off by run 19 (`runs/21_release_1_2.rst`): `make
 signoff` from a clean clone of commit bd2452d (RTL frozen at cf61995),
 with an empty build folder, to GDS, the ECO, `signoff run signoff/hce.toml
 --record`, the hand-off views and the project's checks, in 214 minutes.
@@ -40,7 +50,8 @@ is the earlier run 09, which is not signed off.
 
 ## Targets
 
-Figures are from run 19 (commit bd2452d). Slack is at signoff's
+Figures are from run 19 (commit bd2452d, release 1.2) but for the bench
+rows, which hold on the current RTL too. Slack is at signoff's
 extraction, with 5% OCV and the specification's uncertainty. Paths through
 the context macros, power and drop are estimates, because the macros have a
 typical view only.
@@ -75,10 +86,13 @@ The block is one level, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
 
-The RTL is frozen at commit cf61995, the RTL of the first full pass to GDS.
+The RTL was frozen at commit cf61995, the RTL of the first full pass to GDS.
 A later RTL change needs a reason from a report, a review or a failing test,
-and the reason is recorded in `runs/` with the change. Coverage (90% of
-lines and branches) runs in CI from the freeze on.
+and the reason is recorded in `runs/` with the change. The one change since
+is the reset release (commits fb8ad97, f1b4f99 and ad28002): inputs given
+in the first cycles after a reset input rose were lost, which the bench run
+`reset_release` shows (`runs/22_reset_release.rst`). Coverage (90% of lines
+and branches) runs in CI from the freeze on.
 
 ## Tools
 
@@ -122,6 +136,18 @@ outside the checkout.
   does not count as setup (6,509.62 against 7,024.70 ps at SS in run 19).
 - The setup guard keeps a whole net from hold repair. Only SI pins get a
   buffer of their own past it.
+- The rise of each reset input ends the clear of its domain's registers
+  directly, so that inputs count from the first edge after it. Signoff
+  takes that crossing on its written reason (scheme other), and the block's
+  own timing bounds the rise from the pin (half a period) without a hold
+  check. The parent must release each reset from a register on the same
+  clock, and only a flat timing run at the parent checks it.
+- After a fab reset, a core access that starts at the first edge after the
+  rise rewrites the bridge's request contents about 140 ps before the core
+  side could still sample an older request's, by the SDC's bounds; nothing
+  checks that margin.
+- Run 20's detailed route took 123 minutes, against run 19's 51, for the
+  same number of passes to a clean result; the cause was not traced.
 - One mutant survives (the undo-log reservation bit in unpack). The release
   buffer's reservation is never below the undo log's, so no test can show
   it.
