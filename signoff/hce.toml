@@ -45,17 +45,13 @@ names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the AHB-Lite subordinate takes every beat as a single access, has no protection levels and answers IDLE and BUSY alike, so only htrans[1] is read"
 
 # RESETS
+# In shift, scan_mode holds every domain reset released through the bypass
+# of hce_reset_sync and the tester keeps the reset inputs high; signoff
+# searches no crossing in shift, so one entry serves both modes.
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_hst_n", "rst_fab_n"]
-modes = ["func"]
-reason = "outside resets. Each falls at any time and is sampled by a flop of its domain's hce_reset_sync, which gates the handshake outputs. That flop and a second one behind it start the clear one edge later, whatever the input does then. The rise ends later clears of every register of the domain directly, so that inputs count from the first edge after it, and the NIC releases it synchronously to the domain's clock (integration notes, Resets). The SDC bounds each to half its domain's period"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_hst_n", "rst_fab_n"]
-modes = ["shift"]
-reason = "in shift, scan_mode holds every domain reset released through the bypass of hce_reset_sync, and the tester keeps the reset inputs high"
+reason = "outside resets. Each falls at any time and is sampled by a flop of its domain's hce_reset_sync, which gates the handshake outputs. That flop and a second one behind it start the clear one edge later, whatever the input does then. The rise ends later clears of every register of the domain directly, so that inputs count from the first edge after it, and the NIC releases it synchronously to the domain's clock (integration notes, Resets). The SDC bounds each to half its domain's period. In shift, scan_mode holds every domain reset released through the bypass, and the tester keeps the reset inputs high"
 
 # REGISTER BRIDGE
 [[crossing]]
