@@ -102,7 +102,8 @@ which are not signoff's verdict::
     ECO: setup pass 1 leaves -35.78 ps on the extraction
     ECO: setup pass 2 leaves -4.05 ps on the extraction
 
-Not run on the changed RTL: the rest of the ECO, signoff on a layout, the
-scan shift, the hand-off views and the drop. CI passed on a clean clone of
+Not run in that session: the rest of the ECO, signoff on a layout, the
+scan shift, the hand-off views and the drop. The run was resumed from the
+ECO in the next session, and ``23_reset_release_layout.rst`` records it. CI passed on a clean clone of
 f1ae363, which holds the same RTL, constraints and flow as ad28002 and the
 final bench.
