@@ -15,82 +15,86 @@ from a register, so no path runs from port to port. Behaviour at the ports
 and registers is given in Muphrid-HCE interface, and the formats, pipelines
 and floorplan in Muphrid-HCE specification.
 
-Status at run 19 (release 1.2)
-------------------------------
+Status at run 20
+----------------
 
-Every figure in this section is from run 19, a ``make signoff`` from a
-clean clone of commit bd2452d (RTL of commit cf61995), with slack at
-signoff's extraction, 5% OCV and the specification's uncertainty. When a
-later run is recorded, this section is replaced as a whole. The other
-sections give rules and design facts that do not change from run to run.
+Every figure in this section is from run 20, a ``make signoff`` of the
+current RTL from a clean clone of commit ad28002, with slack at signoff's
+extraction, 5% OCV and the specification's uncertainty. When a later run
+is recorded, this section is replaced as a whole. The other sections give
+rules and design facts that do not change from run to run.
 
-The resets now release at the first edge after each input rises (section
-Resets), a change made after release 1.2 whose layout has not yet been
-signed off. The figures here are release 1.2's, and the reset paths of the
-changed design are not in them.
+Signoff's verdict is SIGNOFF PASS: 29 checks pass, and five have nothing
+to judge (antenna, rebuilt, levels, faults, record). Every project check
+passes but the clock schedule: TX
+context bank 2 is clocked 15.6 ps after its table arrival at SS, against
+the specification's 15 ps, so this layout does not meet every target and
+is not a release. Every mode and corner keeps at least 5 ps of setup and
+of hold, the margin that the plan leaves for a parent that times the
+block flat.
 
-Signoff's verdict is SIGNOFF PASS: 29 checks pass, and five have nothing to
-judge (antenna, rebuilt, levels, faults, record). ``signoff run --release``
-on the same database passes as well, and every project check passes. Every
-mode and corner keeps at least 5 ps of setup and of hold, the margin that
-the plan leaves for a parent that times the block flat.
-
-=============================== ====================== ============================================== ======
-item                            limit                  run 19                                         state
-=============================== ====================== ============================================== ======
-port registers against the mean 47.05 / 50 / 100 ps    clk_core 31.9, clk_hst 11.0, clk_fab 6.3 ps    met
+=============================== ====================== ============================================== =======
+item                            limit                  run 20                                         state
+=============================== ====================== ============================================== =======
+port registers against the mean 47.05 / 50 / 100 ps    clk_core 30.9, clk_hst 13.4, clk_fab 7.8 ps    met
                                                        at SS
-clk_core insertion delay        at most 350 ps         331.2 ps                                       met
-skew outside the schedule       at most 80 ps          74.3 ps                                        met
-scheduled macro clock pins      within 15 ps of table  32 of 32 within, -6.0 to +12.0 ps              met
-data pin slew, SS               at most 0.32 ns        0 pins over, worst 0.2955 ns                   met
-clock pin slew, TT              at most 60 ps          0 pins over, worst 37.0 ps                     met
-static drop per rail            at most 3%             VDD 1.46%, VSS 1.89% (estimate)                met
+clk_core insertion delay        at most 350 ps         332.5 ps                                       met
+skew outside the schedule       at most 80 ps          73.0 ps                                        met
+scheduled macro clock pins      within 15 ps of table  30 of 32 within; TX bank 2 +15.6 ps (rclk),    not met
+                                                       +15.5 ps (wclk)
+data pin slew, SS               at most 0.32 ns        0 pins over, worst 0.2781 ns                   met
+clock pin slew, TT              at most 60 ps          0 pins over, worst 36.6 ps                     met
+static drop per rail            at most 3%             VDD 1.90%, VSS 1.55% (estimate)                met
 DRC, LVS, routing               signoff's bars         pass                                           met
-scan shift                      every chain            16 chains, 14,373 flops, pass                  met
+scan shift                      every chain            16 chains, 14,376 flops, pass                  met
 timing models                   read back once         4 models read back, arcs within the budgets    met
-=============================== ====================== ============================================== ======
+=============================== ====================== ============================================== =======
 
 Margins at each corner, with the endpoint of the worst hold path:
 
 ===== ====== ========== ======== ==================================================================
 mode  corner setup      hold     worst hold path
 ===== ====== ========== ======== ==================================================================
-func  SS     +17.2 ps   +27.2 ps ``tx.lookup.decision_header[124]`` to ``tx.pack.flit_valid`` (SI)
-func  TT     +162.8 ps  +15.4 ps ``tx.lookup.decision_header[124]`` to ``tx.pack.flit_valid`` (SI)
-func  FF     +230.4 ps  +9.6 ps  ``dma_in[565]`` to ``dma_north.data_out[565]``
-shift SS     +7,025 ps  +27.2 ps ``tx.lookup.decision_header[124]`` to ``tx.pack.flit_valid`` (SI)
-shift TT     +7,309 ps  +15.4 ps ``tx.lookup.decision_header[124]`` to ``tx.pack.flit_valid`` (SI)
-shift FF     +7,472 ps  +7.7 ps  ``scan_in[11]`` to ``rx.release_buffer.gen_entry[11].header_register[40]`` (SI)
+func  SS     +12.0 ps   +29.3 ps ``dma_north.data_out[455]`` to ``dma_north.data_out[456]`` (SI)
+func  TT     +136.8 ps  +16.8 ps ``tx.lookup.refresh[493]`` to ``tx.lookup.refresh[0]`` (SI)
+func  FF     +195.6 ps  +9.9 ps  ``rx.release_buffer.gen_entry[11].header_register[87]`` to
+                                 ``header_register[99]`` of the same entry (SI)
+shift SS     +7,038 ps  +29.3 ps ``dma_north.data_out[455]`` to ``dma_north.data_out[456]`` (SI)
+shift TT     +7,315 ps  +16.8 ps ``tx.lookup.refresh[493]`` to ``tx.lookup.refresh[0]`` (SI)
+shift FF     +7,466 ps  +9.5 ps  ``csr.request_data[10]`` to ``csr.invalidate_stream[10]``
 ===== ====== ========== ======== ==================================================================
 
-The worst setup path at SS runs into ``tx.lookup.read_refresh``. A parent
-that times the block flat should look first at the shift hold paths from
-``scan_in`` and at the north DMA inputs at FF, which are the thinnest.
+The worst setup path at SS runs from ``rx.flit_queue.head_slot[1]`` into
+``rx.unpack.header_low[24]``; at TT and FF it is a reset path, from
+``rst_core_n`` into ``csr.events[4]``. A parent that times the block flat
+should look first at the register bridge's paths in shift at FF, where
+both sides run on clk_scan, and at the scan paths of the RX release
+buffer at FF, which are the thinnest.
 
-Output paths keep at least +98.9 ps of setup at SS (``txh_ready``), and
-+31.1 ps of hold in func (``txf_data[92]``) and +17.3 ps in shift
-(``ahb_hreadyout``) at FF.
+Output paths keep at least +147.7 ps of setup at SS (``rxf_credit``, from
+the core reset's sampling flop), and +32.2 ps of hold in func
+(``txf_data[126]``) and +12.7 ps in shift (``ahb_hrdata[25]``) at FF.
 
 Clock arrival at the registers, from each clock pin, as the mean of early
 and late arrival, over all registers of the clock (mean, then earliest to
-latest). For clk_scan in shift only the mean was taken:
+latest):
 
 ================== ========= ======================= ======================= =======================
 clock              registers SS                      TT                      FF
 ================== ========= ======================= ======================= =======================
-clk_core           13,123    291.2 (256.9 to 331.2)  216.2 (186.4 to 252.2)  174.7 (147.5 to 208.8)
-clk_hst            1,155     204.6 (194.2 to 215.6)  152.7 (142.2 to 164.4)  124.1 (113.6 to 136.6)
-clk_fab            101       150.8 (146.9 to 157.0)  109.6 (106.6 to 114.0)  86.8 (84.2 to 90.2)
-clk_scan, shift    14,379    339.5                   247.3                   195.9
-TX macros, func    16 pins   262.1 (255.2 to 269.5)  196.7 (188.2 to 210.2)  160.2 (150.5 to 177.0)
-RX macros, func    16 pins   224.3 (217.6 to 233.2)  165.9 (158.6 to 171.9)  133.7 (126.4 to 140.9)
+clk_core           13,122    291.1 (259.6 to 332.5)  217.0 (189.4 to 254.0)  175.9 (149.6 to 210.2)
+clk_hst            1,154     199.9 (186.8 to 213.4)  149.0 (137.2 to 161.2)  121.2 (109.9 to 134.4)
+clk_fab            100       146.9 (142.7 to 154.7)  107.1 (103.9 to 112.8)  84.7 (82.2 to 89.5)
+clk_scan, shift    14,376    346.8 (216.6 to 395.8)  254.0 (149.8 to 296.7)  203.3 (113.0 to 242.3)
+TX macros, func    16 pins   265.6 (250.1 to 276.7)  200.2 (193.3 to 212.6)  163.5 (154.9 to 176.8)
+RX macros, func    16 pins   225.8 (216.9 to 234.0)  167.5 (157.8 to 170.9)  135.3 (125.3 to 141.7)
 ================== ========= ======================= ======================= =======================
 
-Figures are in ps. The static drop leaves the parent 1.54% on VDD and 1.11%
-on VSS (10.8 and 7.8 mV of 0.7 V).
+Figures are in ps. clk_scan was timed with ``::scan_enable_at_flops`` set
+to 1 (section Port budgets). The static drop leaves the parent 1.10% on
+VDD and 1.45% on VSS (7.7 and 10.2 mV of 0.7 V).
 
-Power over the full-rate workload is 150.1 mW at TT in run 19, by signoff's
+Power over the full-rate workload is 150.0 mW at TT in run 20, by signoff's
 groups. The macro group holds the macro model's own power (5.86 mW a macro
 from its typical view, mostly internal) and, on top of it, the 1.5 mW a
 macro that the specification counts. The static drop above is computed
@@ -101,13 +105,13 @@ separately:
 ====================== ========== =============== ==========================================
 group                  power (mW) current (mA)    holds
 ====================== ========== =============== ==========================================
-standard cells         32.4       46.2            clock 8.5, sequential 11.8, combinational 12.1
+standard cells         32.3       46.1            clock 8.4, sequential 11.7, combinational 12.2
 context macros         117.7      168.2           model 93.7, counted 24.0 (16 x 1.5)
-total                  150.1      214.4
+total                  150.0      214.2
 ====================== ========== =============== ==========================================
 
-Currents are at the 0.7 V supply. By kind, internal power is 110.2 mW,
-switching 13.8 mW and leakage 2.1 mW, which with the 24.0 mW counted for
+Currents are at the 0.7 V supply. By kind, internal power is 110.1 mW,
+switching 13.7 mW and leakage 2.1 mW, which with the 24.0 mW counted for
 the macros make the total. The macro figures are estimates.
 
 Pins
@@ -144,8 +148,9 @@ pin. The parent's registers on the far side of an interface must therefore
 see the clock at about the mean register arrival given above, which is the
 parent's own latency to our clock pin plus our insertion delay. Minimum
 delays are 0 ps, so data from the parent must not change before that mean
-arrival. The thinnest hold margin of the block is a port path, ``dma_in``
-in func at FF, in runs 09 and 11.
+arrival. Port paths have thin hold margins at FF too (``dma_in`` in func
+was the thinnest of the block in runs 09 and 11); the thinnest of the
+current layout are in section Status at run 20.
 
 =============== ========================================= ======== ========== ===========
 interface       ports                                     clock    input max  output max

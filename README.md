@@ -12,75 +12,72 @@ in eight 128x64 register-file macros. A 576-bit host DMA bus crosses the block
 through two register stages, and registers and counters sit behind AHB-Lite.
 The block is one flat level, `hce`, in ASAP7 at 1.0625 GHz.
 
-![Routed block: TX lane north (red), RX lane south (blue), CSR (green), DMA stages (purple), other logic and repair buffers (grey), spare-cell islands (orange), context macros (dark), routed clock nets (black)](runs/pictures/routed_1_2.png)
+![Routed block: TX lane north (red), RX lane south (blue), CSR (green), DMA stages (purple), other logic and repair buffers (grey), spare-cell islands (orange), context macros (dark), routed clock nets (black)](runs/pictures/routed_run20.png)
 
-The current design is not signed off. Its RTL changed after release 1.2 so
-that each domain takes its inputs from the first edge after its reset
-input rises (`runs/22_reset_release.rst`). On that RTL the bench, coverage
-and mutants pass in signoff, and CI passes, but its first clean `make
-signoff` (run 20, commit ad28002) routed with no router violations and
-was stopped in its timing ECO when the working session ended, so no
-layout of it has been signed off yet. Until one is, the figures below and
-the picture are those of release 1.2, whose resets release three edges
-after the input rises.
+The current design is laid out but does not meet every target. Its RTL
+changed after release 1.2 so that each domain takes its inputs from the
+first edge after its reset input rises (`runs/22_reset_release.rst`). Run
+20 took that RTL through `make signoff` from a clean clone of commit
+ad28002 (`runs/23_reset_release_layout.rst`): to GDS, the ECO, the
+hand-off views, `signoff run signoff/hce.toml --record` and the project's
+checks. Signoff gives SIGNOFF PASS (29 checks pass, five have nothing to
+judge) on the second signoff run, after a fix of the reset crossing entry
+in `signoff/hce.toml` (commit ce97991), and every project check passes but
+one. Every mode and corner keeps at least 5 ps of setup and of hold at
+signoff's extraction: setup at SS is +12.04 ps and
+the thinnest hold is +9.51 ps (shift, FF). One target is missed: the
+clock of TX context macro bank 2 arrives 15.6 ps after its skew schedule
+arrival at SS, where the specification allows 15 ps, so `make
+clock-schedule` fails (the other 30 scheduled pins are within -11.0 to
++13.0 ps). The ECO that would take out the trim buffer in front of that
+bank was not run. The figures below and the picture are run 20's.
 
-Release 1.2's design is signed off by run 19 (`runs/21_release_1_2.rst`): `make
-signoff` from a clean clone of commit bd2452d (RTL frozen at cf61995),
-with an empty build folder, to GDS, the ECO, `signoff run signoff/hce.toml
---record`, the hand-off views and the project's checks, in 214 minutes.
-`signoff run` gives SIGNOFF PASS (29 checks pass, five have nothing to
-judge), `signoff run --release` on the same database passes too, and every
-project check passes. Every mode and corner keeps at least 5 ps of setup
-and of hold at signoff's extraction: setup at SS is +17.24 ps and the
-thinnest hold is +7.72 ps (shift, FF). The ECO on the routed database
-times as signoff does (hold in both modes and functional setup within
-0.01 ps), routes only the nets that it changed (signoff's frozen check:
-300 cells added, 21 resized, none moved, 988 nets rerouted, placement,
-pins, outline and clock tree unchanged), and the block holds 41 islands of
-spare cells (533 cells, 76.5 um2) for a metal-only fix. `make spare-use`
-put two spare inverters into a net of a copy of run 19's final database in
-metal only, and signoff's frozen check kept every base layer and cell
-(258 nets rerouted, `runs/21_release_1_2.rst`; first tried on run 15 in
-`runs/18_spare_use.rst`).
+Release 1.2 (tag `v1.2`, commit bd2452d) is the last release and the last
+design that met every target. It is run 19's design (`runs/21_release_1_2.rst`),
+signed off with SIGNOFF PASS and `signoff run --release`, with every
+project check passing; its resets release three edges after the input
+rises. Release 1.1 (tag `v1.1`, commit ccecfdd) is run 11's design, also
+signed off (`runs/14_release_1_1.rst`), and release 1.0 (tag `v1.0`,
+commit 5498ca2) is the earlier run 09, which is not signed off.
 
-Release 1.2 (tag `v1.2`, commit bd2452d) is run 19's design. Release 1.1
-(tag `v1.1`, commit ccecfdd) is run 11's design, also signed off
-(`runs/14_release_1_1.rst`), and release 1.0 (tag `v1.0`, commit 5498ca2)
-is the earlier run 09, which is not signed off.
+`make spare-use`, the procedure of a metal-only fix, ran at commit
+bd2452d on a copy of run 19's final database (`runs/21_release_1_2.rst`)
+and has not run on run 20's. It is outside the release and CI, and picks
+its net from the database that it is given.
 
 ## Targets
 
-Figures are from run 19 (commit bd2452d, release 1.2) but for the bench
-rows, which hold on the current RTL too. Slack is at signoff's
-extraction, with 5% OCV and the specification's uncertainty. Paths through
-the context macros, power and drop are estimates, because the macros have a
-typical view only.
+Figures are from run 20 (the current RTL, commit ad28002, see the status
+above). Slack is at signoff's extraction, with 5% OCV and the
+specification's uncertainty. Paths through the context macros, power and
+drop are estimates, because the macros have a typical view only.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | throughput, TX | 1,000 headers per 1,000 cycles | 1000 | bench `test=workload` |
 | throughput, RX | 1,000 headers per 1,000 cycles | 1000 | bench `test=workload` |
 | TX latency without back-pressure | at most 8 cycles | 4 lone, 7 in a burst of four | bench `test=latency` |
-| setup at SS, func | slack at least 0 | +17.24 ps (TX context read into `tx.lookup.read_refresh`) | run 19, signoff |
-| hold at SS and FF, func | slack at least 0 | SS +27.18 ps, FF +9.62 ps (north DMA input) | run 19, signoff |
-| hold in shift | slack at least 0 | SS +27.18 ps, TT +15.35 ps, FF +7.72 ps | run 19, signoff |
-| port budgets | west 380, east 425, DMA 470, AHB 1000 ps | in the SDC; clk_core port registers within 31.9 ps of the mean at SS, against 47.05 ps | run 19, signoff |
-| clk_core insertion | at most 350 ps | 331.2 ps | run 19, `make clock-schedule` |
-| skew outside the schedule | at most 80 ps | 74.3 ps (256.9 to 331.2 ps) | run 19, `make clock-schedule` |
-| scheduled offsets | at most 120 ps, routed arrival within 15 ps | 30 and 70 ps; 32 of 32 pins within 15 ps, -6.0 to +12.0 ps | run 19, `make clock-schedule` |
-| hold buffers | at most 10% of standard-cell area | 3.07% (4,040 cells, 294.5 um2) | run 19, `make targets` |
-| SLVT cells | at most 25% | 0% (SLVT is not in the libraries used) | run 19, `make targets` |
-| starting utilization | 52% | 52.0% | run 19, floorplan stage |
-| outline | about 1.3:1, wider than tall; die at most 26,000 um2 | core 177.984 x 138.240 um (die 182.304 x 142.560 um, 25,989 um2), 1.288 | run 19, `make targets`, signoff |
-| static IR drop | at most 3% per rail, counting 1.5 mW per macro | VDD 1.46%, VSS 1.89%, with 7.36 mW per macro (its model's 5.86 mW and the 1.5 mW on top) | run 19, signoff and `make targets` |
-| power at TT, full-rate workload | none | 150.1 mW: standard cells 32.4 mW (46.2 mA at 0.7 V), macros 117.7 mW (168.2 mA) | run 19, signoff |
-| DRC | no class beyond a stock block's | none beyond the stock classes | run 19, signoff |
-| slew | 0.32 ns on data, 60 ps on clock pins at TT | data 0.2955 ns at worst (SS), clock pins 37.0 ps at worst (TT) | run 19, signoff |
-| size | about 50,000 instances and 16 macros | 47,544 cells synthesized, 57,984 standard cells routed, 16 macros | run 19 |
-| spare cells | none | 41 islands, 533 cells, 76.5 um2 | run 19, `build/hce/handoff/hce_spares.csv` |
-| scan shift | every chain returns its pattern | 16 chains, 14,373 flops, pass | run 19, `make scan-shift` |
-| timing models | read back, arcs within the budgets | 4 models pass | run 19, `make check-views` |
-| design, bench, mutants, coverage | signoff bars | pass; mutants 29 of 30 and 20 of 20, lines 100%, branches 99.5% | run 19, signoff |
+| inputs after a reset | acted on from the first edge after the input rises | pass | bench `test=reset_release` |
+| setup at SS, func | slack at least 0 | +12.04 ps (`rx.flit_queue.head_slot[1]` into `rx.unpack.header_low[24]`) | run 20, signoff |
+| hold at SS and FF, func | slack at least 0 | SS +29.35 ps, FF +9.87 ps (an SI pin in the RX release buffer) | run 20, signoff |
+| hold in shift | slack at least 0 | SS +29.35 ps, TT +16.84 ps, FF +9.51 ps | run 20, signoff |
+| port budgets | west 380, east 425, DMA 470, AHB 1000 ps | in the SDC; clk_core port registers within 30.9 ps of the mean at SS, against 47.05 ps | run 20, signoff |
+| clk_core insertion | at most 350 ps | 332.5 ps | run 20, `make clock-schedule` |
+| skew outside the schedule | at most 80 ps | 73.0 ps (259.6 to 332.5 ps) | run 20, `make clock-schedule` |
+| scheduled offsets | at most 120 ps, routed arrival within 15 ps | **not met**: offsets 30 and 70 ps; 30 of 32 pins within 15 ps (-11.0 to +13.0 ps), TX bank 2 +15.6 ps (rclk) and +15.5 ps (wclk) | run 20, `make clock-schedule` |
+| hold buffers | at most 10% of standard-cell area | 4.01% (5,338 cells, 389.1 um2) | run 20, `make targets` |
+| SLVT cells | at most 25% | 0% (SLVT is not in the libraries used) | run 20, `make targets` |
+| starting utilization | 52% | 52.0% | run 20, floorplan stage |
+| outline | about 1.3:1, wider than tall; die at most 26,000 um2 | core 177.984 x 138.240 um (die 182.304 x 142.560 um, 25,989 um2), 1.288 | run 20, `make targets`, signoff |
+| static IR drop | at most 3% per rail, counting 1.5 mW per macro | VDD 1.90%, VSS 1.55%, with 7.36 mW per macro (its model's 5.86 mW and the 1.5 mW on top) | run 20, signoff and `make targets` |
+| power at TT, full-rate workload | none | 150.0 mW: standard cells 32.3 mW (46.1 mA at 0.7 V), macros 117.7 mW (168.2 mA) | run 20, signoff |
+| DRC | no class beyond a stock block's | none beyond the stock classes | run 20, signoff |
+| slew | 0.32 ns on data, 60 ps on clock pins at TT | data 0.2781 ns at worst (SS), clock pins 36.6 ps at worst (TT) | run 20, signoff |
+| size | about 50,000 instances and 16 macros | 47,689 cells synthesized, 59,486 standard cells routed, 16 macros | run 20 |
+| spare cells | none | 41 islands, 533 cells | run 20, `build/hce/handoff/hce_spares.csv` |
+| scan shift | every chain returns its pattern | 16 chains, 14,376 flops, pass | run 20, `make scan-shift` |
+| timing models | read back, arcs within the budgets | 4 models pass | run 20, `make check-views` |
+| design, bench, mutants, coverage | signoff bars | pass; mutants 29 of 30 and 20 of 20, lines 100%, branches 99.5% | run 20, signoff |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -126,14 +123,25 @@ outside the checkout.
 
 ## Open items
 
+- TX context bank 2's clock arrives 15.6 ps after its schedule arrival at
+  SS in run 20, against the specification's 15 ps (`make clock-schedule`
+  fails). The clock trim at global route put a trim buffer on a long wire
+  in front of the bank, and the detailed route made that wire slower than
+  its estimate. Taking the trim buffer out by an ECO on the routed
+  database was not run; setup around the bank has +25.28 ps or more at SS
+  in an OpenSTA session with signoff's extraction.
 - Each stop of the ECO's route on a pin without access (DRT-1231) costs a
-  whole route in a fresh session, about 28 minutes. Runs 18 and 19 met the
-  same two pins, and run 19's ECO took 97 minutes against run 11's 64. The
+  whole route in a fresh session. Run 20 met two such pins, other than
+  runs 18 and 19's two, and its ECO took 182 minutes (run 19: 97). The
   pins are not found before the route.
-- The clock trim at global route took about 24 minutes in run 18 (the
-  global route stage took 26.0 minutes in all in run 19).
+- The clock trim at global route took 25.6 minutes in run 20 (the global
+  route stage took 43.5 minutes in all).
 - The ECO's shift setup counts the clock gates' SE pins, which signoff
-  does not count as setup (6,509.62 against 7,024.70 ps at SS in run 19).
+  does not count as setup (6,367.50 against 7,038.17 ps at SS in run 20).
+- CI runs signoff's lock, design, bench, coverage and mutants checks and
+  its early run, but not its crossings check, which needs the final
+  netlist. A change to the reset crossing entries therefore failed only in
+  run 20's full signoff (`runs/23_reset_release_layout.rst`).
 - The setup guard keeps a whole net from hold repair. Only SI pins get a
   buffer of their own past it.
 - The rise of each reset input ends the clear of its domain's registers
@@ -147,7 +155,10 @@ outside the checkout.
   side could still sample an older request's, by the SDC's bounds; nothing
   checks that margin.
 - Run 20's detailed route took 123 minutes, against run 19's 51, for the
-  same number of passes to a clean result; the cause was not traced.
+  same number of passes to a clean result, and each ECO route session took
+  about twice as long as run 19's. Global routing has no overflow. Run
+  20's CSR lies in the channels around the fourth TX macro, where run 19's
+  lay along the north edge; whether that slows the router was not traced.
 - One mutant survives (the undo-log reservation bit in unpack). The release
   buffer's reservation is never below the undo log's, so no test can show
   it.
