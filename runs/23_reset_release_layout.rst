@@ -153,8 +153,9 @@ frozen figures      384 cells added, 21 resized, 0 moved, 0 removed,
 =================== ======================================================
 
 The pins without access are not those of runs 18 and 19, whose layouts
-differ. Each route session of this block took about twice as long as run
-19's, as its first detailed route did (123 against 51 minutes). The
+differ. The two route sessions that passed the first pass took 67 and 85
+minutes, where run 19's three took 27 to 33, and the first detailed route
+took 123 minutes against 51. The
 global route has no overflow and uses 27.4% of the routing resources, so
 crowding does not explain it. In the layout picture the CSR (green) lies
 in the channels around the fourth TX macro, from the north edge down to

@@ -155,8 +155,8 @@ outside the checkout.
   side could still sample an older request's, by the SDC's bounds; nothing
   checks that margin.
 - Run 20's detailed route took 123 minutes, against run 19's 51, for the
-  same number of passes to a clean result, and each ECO route session took
-  about twice as long as run 19's. Global routing has no overflow. Run
+  same number of passes to a clean result, and its ECO route sessions took
+  up to 85 minutes, against 27 to 33 in run 19. Global routing has no overflow. Run
   20's CSR lies in the channels around the fourth TX macro, where run 19's
   lay along the north edge; whether that slows the router was not traced.
 - One mutant survives (the undo-log reservation bit in unpack). The release
