@@ -197,5 +197,12 @@ Placement, the clock tree and the first half of global routing shared the
 machine with the bench, mutant and CI runs of that session. The first
 signoff run took 1,619 seconds.
 
+A probe of that change on a copy of the routed database (outside the
+flow) took the trim buffer out and connected the leaf to the trim
+buffer's input net; the router's first pass took 38 minutes on 8 threads
+and left 362 violations, and the probe was stopped in the second pass, so
+its arrival at bank 2 was not measured. OpenROAD's extraction of the
+routed database reads bank 2 at the same 276.7 ps as signoff's.
+
 Not run: the ECO of bank 2's clock, ``signoff run --release``, ``make
 spare-use`` on this layout, and a parent that times the block flat.
