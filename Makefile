@@ -23,10 +23,10 @@ STAGE = python3 flow/stage.py
 RTL_FILES = $(if $(VERILOG_FILES),$(VERILOG_FILES),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 COMMON    = design.json flow/config.mk flow/stage.py
 
-.PHONY: all synth floorplan place cts grt route eco final handoff check-floorplan reset-x targets clock-schedule \
-        scan-shift signoff model ci clean-flow
+.PHONY: all synth floorplan place cts grt route eco final func-sdc final-eco eco-final handoff check-floorplan reset-x targets \
+        clock-schedule scan-shift signoff model ci clean-flow
 
-all: final
+all: eco-final
 
 # SYNTHESIS
 synth:
@@ -145,6 +145,51 @@ final: eco
 	    -- $(SHELL) -c '$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
 	                    cp $(RESULTS)/6_final.odb $(BUILD)/final.odb && cp $(RESULTS)/6_final.gds $(BUILD)/final.gds'
 
+# ECO ON THE FINAL DATABASE
+# The functional constraints that signoff, the hand-off and the checks read
+# are constraints/hce_func.sdc with eco/reset_rise.patch applied to a copy,
+# which times the reset inputs' rise with a hold check. The ECO repairs hold
+# under them at the fast corner, drives TX bank 2's clock leaf without its
+# trim buffer, and routes the changed nets in sessions of their own, as the
+# timing ECO does. It writes its own final database, GDS and extraction, and
+# the final database before it is kept for signoff's frozen check.
+ECO_BUILD   = $(BUILD)/eco
+ECO_RESULTS = $(BUILD)/results/asap7/hce/eco
+FUNC_SDC    = $(ECO_BUILD)/hce_func.sdc
+ECO_ORFS    = $(ROUTE_ORFS) FLOW_VARIANT=eco
+ECO_REPAIR  = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/final_eco.tcl CORNERS=fast \
+              HCE_FINAL_ECO_IN=$(CURDIR)/$(BUILD)/final.odb HCE_FINAL_ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
+              HCE_FINAL_ECO_SDC=$(CURDIR)/$(FUNC_SDC) HCE_ECO_GUARD=$(CURDIR)/$(RESULTS)/5_eco_guard.txt
+ECO_PINLESS_FINAL = $(ECO_RESULTS)/5_eco_pinless.txt
+ECO_ROUTE_FINAL   = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl HCE_ECO_STEP=route CORNERS=slow \
+                    HCE_ECO_IN=5_1_final_eco.odb HCE_ECO_OUT=5_route.odb HCE_ECO_PINLESS=$(CURDIR)/$(ECO_PINLESS_FINAL)
+
+func-sdc:
+	@mkdir -p $(ECO_BUILD)
+	@patch -s -o $(FUNC_SDC).new constraints/hce_func.sdc eco/reset_rise.patch
+	@if cmp -s $(FUNC_SDC).new $(FUNC_SDC); then rm $(FUNC_SDC).new; else mv $(FUNC_SDC).new $(FUNC_SDC); fi
+
+final-eco: final func-sdc
+	@$(STAGE) --name final-eco --stamp $(STAMPS)/final_eco.sha256 \
+	    --inputs $(STAMPS)/final.sha256 $(FUNC_SDC) eco/final_eco.tcl flow/eco.tcl flow/eco_route.tcl \
+	             flow/final.tcl flow/route.mk \
+	    --settings ROUTE_CORES=$(ROUTE_CORES) \
+	    --outputs $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc \
+	    -- $(SHELL) -c '$(ECO_REPAIR) RUN_LOG_NAME_STEM=5_1_final_eco HCE_FINAL_ECO_OUT=5_1_final_eco.odb && \
+	                    : > $(ECO_PINLESS_FINAL) && attempt=1 && \
+	                    until $(ECO_ROUTE_FINAL) RUN_LOG_NAME_STEM=5_2_final_eco_route_$$attempt; do \
+	                        [ $$attempt -lt 4 ] && [ $$(wc -l < $(ECO_PINLESS_FINAL)) -eq $$attempt ] || exit 1; \
+	                        attempt=$$((attempt + 1)); \
+	                    done && \
+	                    cp $(FUNC_SDC) $(ECO_RESULTS)/5_route.sdc'
+
+eco-final: final-eco
+	@$(STAGE) --name eco-final --stamp $(STAMPS)/eco_final.sha256 \
+	    --inputs $(STAMPS)/final_eco.sha256 flow/final.tcl \
+	    --outputs $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds \
+	    -- $(SHELL) -c '$(ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds && \
+	                    cp $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/final.odb && cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds'
+
 # HAND-OFF VIEWS
 # GDS, abstract, netlist, extracted parasitics, the constraints of both
 # modes with their port delays evaluated on the routed tree, the reference
@@ -158,8 +203,9 @@ HANDOFF_WORK    = $(BUILD)/handoff_work
 HANDOFF_MODES   = func shift
 HANDOFF_CORNERS = slow fast
 HANDOFF_LIBS    = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/hce_$(mode)_$(corner).lib))
-HANDOFF_ORFS    = $(ORFS) run HCE_HANDOFF_DIR=$(CURDIR)/$(HANDOFF)
+HANDOFF_ORFS    = $(ORFS) FLOW_VARIANT=eco run HCE_HANDOFF_DIR=$(CURDIR)/$(HANDOFF)
 HANDOFF_SDC     = $(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl CORNERS=slow HCE_MODE=$$mode \
+                  HCE_SOURCE_SDC=$(CURDIR)/$$source HCE_SOURCE_NAME="$$name" \
                   HCE_SDC_OUT=$(CURDIR)/$(HANDOFF)/hce_$$mode.sdc HCE_MODEL_SDC=$(CURDIR)/$(HANDOFF_WORK)/$$mode.sdc \
                   HCE_SDC_SLACKS=$(CURDIR)/$(HANDOFF_WORK)/$${mode}_slacks.txt \
                   HCE_SDC_REFERENCES=$(CURDIR)/$(HANDOFF_WORK)/$${mode}_references.txt
@@ -168,16 +214,18 @@ HANDOFF_MODEL   = $(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl CORNERS=
                   HCE_SDC_REFERENCES=$(CURDIR)/$(HANDOFF_WORK)/$${mode}_references.txt \
                   HCE_REFERENCE_OUT=$(CURDIR)/$(HANDOFF_WORK)/$${mode}_$${corner}_arrival.csv
 
-handoff: final
+handoff: eco-final
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@$(STAGE) --name handoff --stamp $(STAMPS)/handoff.sha256 \
-	    --inputs $(STAMPS)/final.sha256 flow/handoff.tcl scripts/handoff_sdc.tcl \
-	             scripts/spare_map.py constraints/hce_func.sdc constraints/hce_shift.sdc \
+	    --inputs $(STAMPS)/eco_final.sha256 flow/handoff.tcl scripts/handoff_sdc.tcl \
+	             scripts/spare_map.py $(FUNC_SDC) constraints/hce_shift.sdc \
 	    --outputs $(HANDOFF)/hce.gds $(HANDOFF)/hce.lef $(HANDOFF)/hce.v $(HANDOFF)/hce.spef \
 	              $(HANDOFF)/hce_func.sdc $(HANDOFF)/hce_shift.sdc $(HANDOFF)/hce_reference_arrival.csv $(HANDOFF_LIBS) \
 	              $(HANDOFF)/hce_spares.csv \
 	    -- $(SHELL) -c 'set -e; \
 	        for mode in $(HANDOFF_MODES); do \
+	            source=constraints/hce_$$mode.sdc; name=$$source; \
+	            if [ $$mode = func ]; then source=$(FUNC_SDC); name="$$name with eco/reset_rise.patch"; fi; \
 	            $(HANDOFF_SDC) RUN_LOG_NAME_STEM=7_sdc_$$mode; \
 	            $(HANDOFF_SDC) RUN_LOG_NAME_STEM=7_sdc_$${mode}_read_back HCE_SDC_READ_BACK=1; \
 	            for corner in $(HANDOFF_CORNERS); do $(HANDOFF_MODEL) RUN_LOG_NAME_STEM=7_model_$${mode}_$$corner; done; \
@@ -186,8 +234,8 @@ handoff: final
 	        for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	            cat $(HANDOFF_WORK)/$${mode}_$${corner}_arrival.csv >> $(HANDOFF)/hce_reference_arrival.csv; \
 	        done; done; \
-	        cp $(BUILD)/final.gds $(HANDOFF)/hce.gds; cp $(RESULTS)/6_final.spef $(HANDOFF)/hce.spef; \
-	        openroad -python -no_splash -exit scripts/spare_map.py --odb $(BUILD)/final.odb --out $(HANDOFF)/hce_spares.csv'
+	        cp $(ECO_BUILD)/final.gds $(HANDOFF)/hce.gds; cp $(ECO_RESULTS)/6_final.spef $(HANDOFF)/hce.spef; \
+	        openroad -python -no_splash -exit scripts/spare_map.py --odb $(ECO_BUILD)/final.odb --out $(HANDOFF)/hce_spares.csv'
 
 # HAND-OFF READ-BACK
 # Each timing model is read with the abstract and a wrapper around the
@@ -252,7 +300,7 @@ reset-x:
 # Every chain must return a random pattern after exactly its traced length
 # and with its inversion parity. The check runs once as built and once with
 # scan_mode held at 0, which the comparison itself must refuse.
-SCAN_ODB   ?= $(BUILD)/final.odb
+SCAN_ODB   ?= $(BUILD)/eco/final.odb
 SCAN_SHIFT  = python3 scripts/scan_shift.py --odb $(SCAN_ODB) --work build/scan_shift
 
 scan-shift:
@@ -267,7 +315,7 @@ scan-shift:
 # Hold buffers, SLVT cells and the outline are measured on the final
 # database, and the drop on each rail on a whole signoff run. Each check
 # must first refuse a synthetic block or drop report that breaks its limit.
-FINAL_ODB     ?= $(BUILD)/final.odb
+FINAL_ODB     ?= $(BUILD)/eco/final.odb
 SIGNOFF_OUT   ?= build/signoff/hce
 KIT_LEF        = $(FLOW_HOME)/platforms/asap7/lef
 CHECK_TARGETS  = openroad -python -no_splash -exit scripts/check_targets.py
@@ -300,18 +348,18 @@ targets:
 SCHEDULE_SPEF  ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 SCHEDULE_TABLE ?= $(BUILD)/handoff/skew_schedule.csv
 SCHEDULE_LOGS  ?= build/clock_schedule
-SCHEDULE_RUN   ?= $(if $(wildcard $(STAMPS)/final.sha256),the build of final stage stamp $$(head -c 8 $(STAMPS)/final.sha256))
+SCHEDULE_RUN   ?= $(if $(wildcard $(STAMPS)/eco_final.sha256),the build of eco-final stage stamp $$(head -c 8 $(STAMPS)/eco_final.sha256))
 SLOW_LIBS       = $$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
-CHECK_SCHEDULE_RUN = CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(SCHEDULE_SPEF) CHECK_SDC=constraints/hce_func.sdc \
+CHECK_SCHEDULE_RUN = CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(SCHEDULE_SPEF) CHECK_SDC=$(FUNC_SDC) \
                      CHECK_LIBS="$(SLOW_LIBS)" openroad -no_splash -threads 4 -exit scripts/check_clock_schedule.tcl
 
 .PHONY: schedule-table
 
 # A failed run must not leave an older table behind for the hand-off.
-schedule-table:
+schedule-table: func-sdc
 	@mkdir -p $(SCHEDULE_LOGS)
 	@rm -f $(SCHEDULE_TABLE)
-	@SCHEDULE_ODB=$(FINAL_ODB) SCHEDULE_SPEF=$(SCHEDULE_SPEF) SCHEDULE_SDC=constraints/hce_func.sdc \
+	@SCHEDULE_ODB=$(FINAL_ODB) SCHEDULE_SPEF=$(SCHEDULE_SPEF) SCHEDULE_SDC=$(FUNC_SDC) \
 	 SCHEDULE_LIBS="$(SLOW_LIBS)" SCHEDULE_GROUPS=flow/skew_schedule.csv SCHEDULE_TABLE=$(SCHEDULE_TABLE) \
 	 SCHEDULE_RUN="$(SCHEDULE_RUN)" openroad -no_splash -threads 4 -exit scripts/schedule_table.tcl \
 	    > $(SCHEDULE_LOGS)/table.log 2>&1; \
@@ -355,7 +403,7 @@ spare-use: final
 	signoff run eco/spare_use.toml -D build=$(BUILD) --only frozen --out $(SPARE_USE)/signoff
 
 # CONTINUOUS INTEGRATION
-ci: reset-x check-floorplan
+ci: reset-x check-floorplan func-sdc
 	python3 -m pytest -q -p no:cacheprovider model/test_hce_model.py
 	signoff run signoff/hce.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	signoff run signoff/hce.toml --early $(RESULTS)/3_place.odb

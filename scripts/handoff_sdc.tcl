@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 set ::scan_enable_at_flops 1
 
 set mode $::env(HCE_MODE)
-set source_sdc $::env(HCE_ROOT)/constraints/hce_$mode.sdc
+set source_sdc $::env(HCE_SOURCE_SDC)
 set handoff_sdc $::env(HCE_SDC_OUT)
 set slack_table $::env(HCE_SDC_SLACKS)
 
@@ -122,7 +122,7 @@ foreach pattern {at_mean_arrival mean_clock_arrival clock_tree_built {\{\*\}\$} 
 }
 
 set handle [open $handoff_sdc w]
-puts $handle "# Written by scripts/handoff_sdc.tcl from constraints/hce_$mode.sdc on the final database at the slow corner."
+puts $handle "# Written by scripts/handoff_sdc.tcl from $::env(HCE_SOURCE_NAME) on the final database at the slow corner."
 puts $handle $text
 close $handle
 

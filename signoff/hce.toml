@@ -7,20 +7,24 @@ build = "build/hce"
 
 [files]
 synth = "$build/synth.v"
-odb = "$build/final.odb"
-gds = "$build/final.gds"
+odb = "$build/eco/final.odb"
+gds = "$build/eco/final.gds"
 
-# TIMING ECO
-# The ECO repairs the routed block in place and routes only the nets that
-# it changed, so its result is compared with the routed database before it.
+# ECO ON THE FINAL DATABASE
+# The ECO adds hold buffers and routes only the nets that it changed, so
+# its result is compared with the final database before it.
 [frozen]
-start = "$build/results/asap7/hce/base/5_4_routed.odb"
+start = "$build/final.odb"
 keep = ["placement", "pins", "outline", "clock_tree"]
+except = ["tx_context_macros_leaf_18_trim"]
+reason = "the ECO removes the trim buffer in front of TX bank 2's clock leaf buffer, which then takes the trim buffer's input net, so that the bank is clocked within 15 ps of its scheduled arrival at SS"
 
 # MODES
+# The functional constraints are constraints/hce_func.sdc with
+# eco/reset_rise.patch, which make applies to a copy.
 [[mode]]
 name = "func"
-sdc = ["constraints/hce_func.sdc"]
+sdc = ["$build/eco/hce_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -51,7 +55,7 @@ reason = "the AHB-Lite subordinate takes every beat as a single access, has no p
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_hst_n", "rst_fab_n"]
-reason = "outside resets. Each falls at any time and is sampled by a flop of its domain's hce_reset_sync, which gates the handshake outputs. That flop and a second one behind it start the clear one edge later, whatever the input does then. The rise ends later clears of every register of the domain directly, so that inputs count from the first edge after it, and the NIC releases it synchronously to the domain's clock (integration notes, Resets). The SDC bounds each to half its domain's period. In shift, scan_mode holds every domain reset released through the bypass, and the tester keeps the reset inputs high"
+reason = "outside resets. Each falls at any time and is sampled by a flop of its domain's hce_reset_sync, which gates the handshake outputs. That flop and a second one behind it hold the first clear, whatever the input does then. The NIC releases each from a register on the domain's clock (integration notes, Resets), and the rise ends the clear of every register of the domain directly, so the SDC times the rise like any other input of that clock, with setup and hold against the mean clock arrival. Every register then leaves its clear at the first edge after the one that launched the rise. In shift, scan_mode holds every domain reset released through the bypass, and the tester keeps the reset inputs high"
 
 # REGISTER BRIDGE
 [[crossing]]
