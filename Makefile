@@ -166,7 +166,7 @@ ECO_ROUTE_FINAL   = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl HCE_ECO_ST
 
 func-sdc:
 	@mkdir -p $(ECO_BUILD)
-	@patch -s -o $(FUNC_SDC).new constraints/hce_func.sdc eco/reset_rise.patch
+	@patch -s -r - -o - constraints/hce_func.sdc eco/reset_rise.patch > $(FUNC_SDC).new
 	@if cmp -s $(FUNC_SDC).new $(FUNC_SDC); then rm $(FUNC_SDC).new; else mv $(FUNC_SDC).new $(FUNC_SDC); fi
 
 final-eco: final func-sdc
