@@ -23,19 +23,6 @@ source $::env(FASTROUTE_TCL)
 source $::env(HCE_ROOT)/flow/final.tcl
 set_wire_rc -clock -layer M5
 
-# PARASITICS AND CONSTRAINTS
-# Changed nets are timed with their placement estimate, every other net
-# with its extracted wires. The constraints follow the parasitics, since
-# the port budgets take their reference register from the clock arrivals.
-estimate_parasitics -placement
-read_spef $::env(HCE_FINAL_ECO_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(HCE_FINAL_ECO_SDC)
-set_dont_use $::env(DONT_USE_CELLS)
-set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-
 proc report_resets {label} {
     puts "final ECO: $label"
     foreach port {rst_core_n rst_hst_n rst_fab_n} {
@@ -60,7 +47,6 @@ proc net_pins {block} {
     return $pins
 }
 
-report_resets "before the ECO"
 set before [net_pins $block]
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -91,6 +77,23 @@ odb::dbInst_destroy $trim
 odb::dbNet_destroy $trim_net
 [$leaf findITerm A] connect $source_net
 puts "final ECO: [$leaf getName] now on [$source_net getName]"
+
+# PARASITICS AND CONSTRAINTS
+# Changed nets are timed with their placement estimate, every other net
+# with its extracted wires. They are loaded after the netlist edit, since
+# the resizer stopped with EST-0104 on parasitics read before it. The
+# constraints follow the parasitics, since the port budgets take their
+# reference register from the clock arrivals.
+estimate_parasitics -placement
+read_spef $::env(HCE_FINAL_ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(HCE_FINAL_ECO_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+report_resets "before the hold repair"
 
 # HOLD REPAIR
 # Nets with little setup slack at SS, as the routed block's ECO listed
@@ -144,7 +147,5 @@ dict for {name pins} [net_pins $block] {
 puts "final ECO: [llength $changed] nets to route: $changed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final_eco.rpt
 
-estimate_parasitics -placement
-read_spef $::env(HCE_FINAL_ECO_SPEF)
-report_resets "after the repair, before routing"
+report_resets "after the repair, with the changed nets estimated"
 write_db $::env(RESULTS_DIR)/$::env(HCE_FINAL_ECO_OUT)
