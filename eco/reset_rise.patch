@@ -1,6 +1,6 @@
 --- a/constraints/hce_func.sdc
 +++ b/constraints/hce_func.sdc
-@@ -68,24 +68,20 @@
+@@ -68,24 +68,22 @@
  set_output_delay {*}$fab -min 0 $ahb_outputs
  
  # RESETS
@@ -29,10 +29,12 @@
 +# of every register of the domain directly. The rise is therefore timed
 +# like any other input of that clock, hold included, so that every
 +# register leaves its clear at the first edge after the one that launched
-+# the rise. The NIC has half the period.
-+set_input_delay {*}$core -max 470 [get_ports rst_core_n]
++# the rise. Its fan-out to every register of the domain takes about 400 ps
++# at SS, so the NIC has 300 ps on clk_core, 400 ps on clk_hst and 1.0 ns on
++# clk_fab from the mean clock arrival.
++set_input_delay {*}$core -max 300 [get_ports rst_core_n]
 +set_input_delay {*}$core -min 0 [get_ports rst_core_n]
-+set_input_delay {*}$hst -max 500 [get_ports rst_hst_n]
++set_input_delay {*}$hst -max 400 [get_ports rst_hst_n]
 +set_input_delay {*}$hst -min 0 [get_ports rst_hst_n]
 +set_input_delay {*}$fab -max 1000 [get_ports rst_fab_n]
 +set_input_delay {*}$fab -min 0 [get_ports rst_fab_n]
