@@ -6,8 +6,9 @@ requirements and the plan, and a second time from the plan and the
 requirements alone. Each row is a case that broke the plan, worked step by
 step, with the fix and the test or run that covers it. Rows R1 to R10 come from
 the first review, S1 to S5 from the second, M1 from the model check of the
-RX pipeline, T1 from a bench run on the released design, and U1 and U2 from
-a review of T1's fix by a reviewer who had no part in it.
+RX pipeline, T1 from a bench run on the released design, U1 and U2 from
+a review of T1's fix by a reviewer who had no part in it, and V1 from a
+simulation of the early rise that the constraints then allowed.
 
 .. list-table::
    :header-rows: 1
@@ -177,15 +178,15 @@ a review of T1's fix by a reviewer who had no part in it.
        SCRATCH kept 0 after a write, ``dma_out`` was 0 for three edges).
      - high
      - The clear ends with the reset input itself, so every register takes
-       its inputs from R+1. The rise is timed to every register (half a
-       period in the SDC) and the parent releases each reset from a register
-       on the same clock. The context sweep starts from the sampled flop.
+       its inputs from R+1. The parent releases each reset from a register
+       on the same clock, and the rise is timed to every register (V1). The
+       context sweep starts from the sampled flop.
      - bench run ``reset_release``, each reset at its minimum length
    * - U1
      - With T1's first fix the clear ended wherever a register saw the input
        high. A 2-cycle reset has one clearing edge, E2, which is also R. A
        rise that reached a register before that register's clock edge, as
-       the SDC allows with no hold check and clock arrivals of 257 to
+       the SDC then allowed with no hold check and clock arrivals of 257 to
        331 ps, left it uncleared. Simulated with the sampling flop seeing
        the input 0.3 ns late: no register was cleared, TX kept 3 credits and
        reached 11 when the link layer returned its 8, and RX never returned
@@ -203,3 +204,19 @@ a review of T1's fix by a reviewer who had no part in it.
      - low (below the minimum length)
      - The same second flop: such a pulse clears the domain at E2.
      - bench run ``reset_release``, a one-edge pulse of each reset
+   * - V1
+     - A fab reset of four cycles while the core is active, with the rise
+       reaching the CSR's two ``settle`` flops before their edge R and every
+       other fab register after it, as the SDC allowed with no hold check on
+       the rise. ``settle`` left its clear at R and ended its wait one edge
+       early, so a read of counter 0 LO with its address phase at R+1 saw
+       the core's active flag still 0 and ended with ERROR. The first DMA
+       stage, leaving its clear at R the same way, took the word on
+       ``dma_in`` there, where ``dma_out`` must show 0 after R+1.
+     - medium
+     - The rise is timed like any other input of its clock, hold included,
+       against the mean clock arrival, so that no register leaves its clear
+       before R+1. The parent has 300 ps on clk_core, 400 ps on clk_hst and
+       1.0 ns on clk_fab. Hold buffers in front of the three sampling flops
+       met the hold check.
+     - signoff's hold check of the reset rise at SS and FF (run 21)

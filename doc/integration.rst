@@ -159,6 +159,9 @@ west            ``txh_*``, ``rxh_*``                      clk_core 380 ps     38
 east            ``txf_*``, ``rxf_*``                      clk_core 425 ps     425 ps
 DMA             ``dma_in``, ``dma_out``                   clk_hst  470 ps     470 ps
 AHB-Lite        ``ahb_*``                                 clk_fab  1.0 ns     1.0 ns
+core reset      ``rst_core_n``                            clk_core 300 ps
+DMA reset       ``rst_hst_n``                             clk_hst  400 ps
+AHB-Lite reset  ``rst_fab_n``                             clk_fab  1.0 ns
 every port      in shift                                  clk_scan 2.0 ns     2.0 ns
 =============== ========================================= ======== ========== ===========
 
@@ -280,11 +283,17 @@ the first edge of the domain's clock after the fall and R+1 the first after
 the rise. The domain's handshake outputs are 0 from E1, its registers are
 cleared at E2 and every later edge up to R, and it takes its inputs at R+1
 exactly as at any later edge. An input that is low at one edge only still
-resets the domain, which then takes inputs from E3. The rise reaches every register of the domain
-directly, within half a period of the pin, so the parent releases each reset
-from a register on the domain's clock, as AHB-Lite asks of HRESETn. A rise
-that comes close to an edge could be taken at that edge by some registers
-and at the next by others.
+resets the domain, which then takes inputs from E3.
+
+The rise reaches every register of the domain directly. The parent
+therefore releases each reset from a register on the domain's clock, as
+AHB-Lite asks of HRESETn, and meets its port budget like any other input
+(section Port budgets): the rise must reach our pin no earlier than the
+mean clock arrival at our registers and within 300 ps (``rst_core_n``),
+400 ps (``rst_hst_n``) or 1.0 ns (``rst_fab_n``) after it. Every register
+of the domain then leaves its clear at R+1. A rise outside that window can
+let some registers leave their clear one edge before or after the rest. The
+fall may come at any time, since the domain's synchronizer samples it.
 
 =============== ======== =================================== ===============================================
 port            clock    minimum length                      a reset of this domain alone
@@ -325,7 +334,7 @@ stages (``dma_north`` and ``dma_south``) that take no other signal and cross
 no clock. ``rst_hst_n`` clears both stages at E2 and every later edge up
 to R, so ``dma_out`` is 0 after E2 up to and including R+1. After R+2 it
 holds the word taken at R+1, and after each later edge the word taken one
-edge before. Both stages are placed in one band at the lane boundary, as
+edge before, for a rise within its budget (section Resets). Both stages are placed in one band at the lane boundary, as
 Muphrid-HCE specification, Floorplan, describes with its wire lengths and
 slack.
 

@@ -347,12 +347,19 @@ later edge up to R, and the domain takes its inputs at R+1 exactly as at any
 later edge. In ``shift``, ``scan_mode`` holds the domain resets released.
 
 The rise thus reaches every register of the domain directly, where a
-synchronizer would have cost two edges of input. The SDC bounds it to half
-the domain's period, and the NIC releases each reset from a register on the
-same clock. A rise that comes close to R+1 could be taken at R+1 by some
-registers and at R+2 by others. A rise that reaches a register before its
-own edge R only lets it take R's inputs, which the partner, still in reset,
-leaves idle, and the clear at E2 does not depend on the input at all.
+synchronizer would have cost two edges of input. The NIC releases each
+reset from a register on the same clock, and the SDC times the rise like
+any other input of that clock, with setup and hold against the mean clock
+arrival (integration notes, Port budgets). Every register of the domain
+therefore sees the rise first at R+1 and leaves its clear at that edge,
+together with the rest. The hold check matters as much as the setup check.
+A register that saw the rise before its own edge R would leave its clear
+at R and run one edge ahead of the domain. That breaks registers that
+advance without input, such as the CSR's two ``settle`` flops, which wait
+two edges after a fab reset for the core's active flag to pass its
+synchronizer and would wait one too few, and registers whose partner is not
+in reset, such as the first DMA stage, which would take the word on
+``dma_in`` at R. The clear at E2 does not depend on the input at all.
 
 Each reset's minimum length is 2 cycles of its own clock while that clock
 runs, so that E2 is at most R and inputs count from R+1. An input that is
@@ -747,8 +754,20 @@ without access (DRT-1231), the route session lists that pin's net and
 fails, and a new session routes the repaired database again with every
 listed net's wires removed too. Run 15 routed again inside the failed
 session and stopped at 704 violations, while run 14's fresh session routed
-clean. Signoff's frozen check compares the result with the routed block
-before the ECO (placement, pins, outline and clock tree kept).
+clean. The result, with fill and its GDS, is the final database.
+
+A change asked for after that is an ECO on the final database, which keeps
+it for comparison. The one ECO so far times the reset inputs' rise with a
+hold check (section Resets): ``eco/reset_rise.patch`` changes a copy of
+the functional constraints, and signoff, the hand-off and the project's
+checks read that copy. The ECO reads the final database with its
+extraction and those constraints, repairs hold at FF to 10 ps with the
+timing ECO's setup guard, and routes the changed nets as the timing ECO
+does. It also drives TX bank 2's clock leaf buffer from the input net of
+the trim buffer in front of it and removes that buffer (section Clock
+trees and skew schedule). Signoff's frozen check compares its result with
+the final database: placement, pins, outline and clock tree are kept, with
+the trim buffer as the one exception.
 
 Power grid and static drop
 --------------------------

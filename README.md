@@ -107,12 +107,14 @@ needs Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (in
 | `make reset-x` | Icarus simulation in which no control output may be unknown once each reset has acted; it must also refuse a core that is never reset |
 | `make synth`, `make floorplan`, `make place` | the flow stages up to placement; each is redone only when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trees with the skew schedule and the repair in both modes, global routing with a trim of the context macros' clock leaves, detailed routing, the timing ECO on the routed database (one mode and one corner a session, routing only the nets that it changed), and the final database with its GDS in `build/hce/` |
+| `make func-sdc` | writes the functional constraints that signoff, the hand-off and the checks read, `build/hce/eco/hce_func.sdc`: `constraints/hce_func.sdc`, which the layout flow up to `make final` reads, with `eco/reset_rise.patch` applied, which times the reset inputs' rise with a hold check |
+| `make final-eco`, `make eco-final` | the ECO on the final database (`eco/final_eco.tcl`): hold repair at FF under those constraints and TX bank 2's clock leaf driven without its trim buffer, a route of only the changed nets in sessions of their own, then its final database, GDS and extraction in `build/hce/eco/` |
 | `make check-floorplan` | holds the placed design and the flow's settings to the floorplan and scan rules |
 | `make scan-shift` | shifts a random pattern through every chain of the final netlist (Verilator); it must also refuse `scan_mode` held at 0 |
 | `make targets` | hold-buffer share, SLVT share and outline of the final database, and the static drop per rail from the last signoff run |
 | `make schedule-table` | the skew schedule as integration receives it: every scheduled clock pin with its offset, target and routed arrival at SS, and the read path that it serves (`runs/skew_schedule.csv` holds the last recorded run's) |
 | `make clock-schedule` | writes that table and holds the routed clk_core tree to it at SS, with insertion delay and skew; it must also refuse a table whose offsets are 40 ps larger |
-| `make handoff` | the views for integration in `build/hce/handoff/`: GDS, abstract LEF, netlist, SPEF, a stand-alone SDC of each mode with the port delays evaluated on the routed tree, the reference arrivals that the budgets count from, a Liberty timing model of each mode at the slow and the fast corner, and the spare-cell map |
+| `make handoff` | the views for integration in `build/hce/handoff/`, from the ECO's database: GDS, abstract LEF, netlist, SPEF, a stand-alone SDC of each mode with the port delays evaluated on the routed tree, the reference arrivals that the budgets count from, a Liberty timing model of each mode at the slow and the fast corner, and the spare-cell map |
 | `make spare-use` | on a copy of the final database, puts one spare inverter pair into a net with ample slack in metal only, routes only the touched nets, and runs signoff's frozen check against the final database (`eco/spare_use.toml`), the procedure of a metal-only fix (outside the release) |
 | `make check-views` | reads each timing model back with the abstract and the netlist's ports in a fresh OpenROAD session and holds its port arcs to the budgets; it must also refuse the fast model given as the slow one |
 | `make signoff` | rebuilds every stage whose inputs changed, up to the GDS and the hand-off views, then runs `signoff run` in full and the five project checks above (hours, outside CI) |
@@ -146,10 +148,10 @@ outside the checkout.
   buffer of their own past it.
 - The rise of each reset input ends the clear of its domain's registers
   directly, so that inputs count from the first edge after it. Signoff
-  takes that crossing on its written reason (scheme other), and the block's
-  own timing bounds the rise from the pin (half a period) without a hold
-  check. The parent must release each reset from a register on the same
-  clock, and only a flat timing run at the parent checks it.
+  takes that crossing on its written reason (scheme other) and times the
+  rise like any other input, setup and hold. The parent must release each
+  reset from a register on the same clock within its budget (integration
+  notes, Port budgets), and only a flat timing run at the parent checks it.
 - After a fab reset, a core access that starts at the first edge after the
   rise rewrites the bridge's request contents about 140 ps before the core
   side could still sample an older request's, by the SDC's bounds; nothing
