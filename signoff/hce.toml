@@ -30,6 +30,25 @@ sdc = ["$build/eco/hce_func.sdc"]
 name = "shift"
 sdc = ["constraints/hce_shift.sdc"]
 
+# RESET INPUTS
+# The specification gives the reset inputs no budget. Their rise is timed
+# like any other input of its clock, and these are the NIC's shares that
+# the functional constraints give it (integration notes, Port budgets).
+[[timing.port]]
+name = ["rst_core_n"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["rst_hst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["rst_fab_n"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
