@@ -16,8 +16,8 @@ gds = "$build/eco/final.gds"
 [frozen]
 start = "$build/final.odb"
 keep = ["placement", "pins", "outline", "clock_tree"]
-except = ["tx_context_macros_leaf_18_trim"]
-reason = "the ECO removes the trim buffer in front of TX bank 2's clock leaf buffer, which then takes the trim buffer's input net, so that the bank is clocked within 15 ps of its scheduled arrival at SS"
+except = ["tx_context_macros_leaf_18_trim", "tx_context_macros_leaf_18"]
+reason = "the ECO removes the trim buffer in front of TX bank 2's clock leaf buffer, which then takes the trim buffer's input net, so that the bank is clocked within 15 ps of its scheduled arrival at SS. The leaf buffer keeps its cell and place"
 
 # MODES
 # The functional constraints are constraints/hce_func.sdc with
