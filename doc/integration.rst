@@ -15,33 +15,29 @@ from a register, so no path runs from port to port. Behaviour at the ports
 and registers is given in Muphrid-HCE interface, and the formats, pipelines
 and floorplan in Muphrid-HCE specification.
 
-Status at run 20
+Status at run 21
 ----------------
 
-Every figure in this section is from run 20, a ``make signoff`` of the
-current RTL from a clean clone of commit ad28002, with slack at signoff's
-extraction, 5% OCV and the specification's uncertainty. When a later run
-is recorded, this section is replaced as a whole. The other sections give
-rules and design facts that do not change from run to run.
+Every figure in this section is from run 21, the ECO on run 20's final
+database, taken through ``make signoff`` at commit 18f39c0, with slack at
+signoff's extraction, 5% OCV and the specification's uncertainty. When a
+later run is recorded, this section is replaced as a whole. The other
+sections give rules and design facts that do not change from run to run.
 
 Signoff's verdict is SIGNOFF PASS: 29 checks pass, and five have nothing
 to judge (antenna, rebuilt, levels, faults, record). Every project check
-passes but the clock schedule: TX
-context bank 2 is clocked 15.6 ps after its table arrival at SS, against
-the specification's 15 ps, so this layout does not meet every target and
-is not a release. Every mode and corner keeps at least 5 ps of setup and
-of hold, the margin that the plan leaves for a parent that times the
-block flat.
+passes, so the layout meets every target. Every mode and corner keeps at
+least 5 ps of setup and of hold, the margin that the plan leaves for a
+parent that times the block flat.
 
 =============================== ====================== ============================================== =======
-item                            limit                  run 20                                         state
+item                            limit                  run 21                                         state
 =============================== ====================== ============================================== =======
-port registers against the mean 47.05 / 50 / 100 ps    clk_core 30.9, clk_hst 13.4, clk_fab 7.8 ps    met
+port registers against the mean 47.05 / 50 / 100 ps    clk_core 30.7, clk_hst 13.6, clk_fab 8.0 ps    met
                                                        at SS
-clk_core insertion delay        at most 350 ps         332.5 ps                                       met
-skew outside the schedule       at most 80 ps          73.0 ps                                        met
-scheduled macro clock pins      within 15 ps of table  30 of 32 within; TX bank 2 +15.6 ps (rclk),    not met
-                                                       +15.5 ps (wclk)
+clk_core insertion delay        at most 350 ps         332.4 ps                                       met
+skew outside the schedule       at most 80 ps          72.8 ps                                        met
+scheduled macro clock pins      within 15 ps of table  32 of 32 within, -10.7 to +13.1 ps             met
 data pin slew, SS               at most 0.32 ns        0 pins over, worst 0.2781 ns                   met
 clock pin slew, TT              at most 60 ps          0 pins over, worst 36.6 ps                     met
 static drop per rail            at most 3%             VDD 1.90%, VSS 1.55% (estimate)                met
@@ -55,25 +51,31 @@ Margins at each corner, with the endpoint of the worst hold path:
 ===== ====== ========== ======== ==================================================================
 mode  corner setup      hold     worst hold path
 ===== ====== ========== ======== ==================================================================
-func  SS     +12.0 ps   +29.3 ps ``dma_north.data_out[455]`` to ``dma_north.data_out[456]`` (SI)
-func  TT     +136.8 ps  +16.8 ps ``tx.lookup.refresh[493]`` to ``tx.lookup.refresh[0]`` (SI)
-func  FF     +195.6 ps  +9.9 ps  ``rx.release_buffer.gen_entry[11].header_register[87]`` to
-                                 ``header_register[99]`` of the same entry (SI)
+func  SS     +12.2 ps   +29.3 ps ``dma_north.data_out[455]`` to ``dma_north.data_out[456]`` (SI)
+func  TT     +148.5 ps  +16.8 ps ``tx.lookup.refresh[493]`` to ``tx.lookup.refresh[0]`` (SI)
+func  FF     +218.1 ps  +9.9 ps  ``rx.undo.gen_entry[9].prior_register[18]`` to
+                                 ``prior_register[14]`` of the same entry (SI)
 shift SS     +7,038 ps  +29.3 ps ``dma_north.data_out[455]`` to ``dma_north.data_out[456]`` (SI)
-shift TT     +7,315 ps  +16.8 ps ``tx.lookup.refresh[493]`` to ``tx.lookup.refresh[0]`` (SI)
-shift FF     +7,466 ps  +9.5 ps  ``csr.request_data[10]`` to ``csr.invalidate_stream[10]``
+shift TT     +7,316 ps  +16.5 ps ``scan_in[13]`` to ``hst_reset_sync.active`` (SI)
+shift FF     +7,467 ps  +9.8 ps  ``csr.request_data[10]`` to ``csr.invalidate_stream[10]``
 ===== ====== ========== ======== ==================================================================
 
 The worst setup path at SS runs from ``rx.flit_queue.head_slot[1]`` into
-``rx.unpack.header_low[24]``; at TT and FF it is a reset path, from
-``rst_core_n`` into ``csr.events[4]``. A parent that times the block flat
-should look first at the register bridge's paths in shift at FF, where
-both sides run on clk_scan, and at the scan paths of the RX release
-buffer at FF, which are the thinnest.
+``rx.unpack.header_low[24]``; at TT and FF it is a port path, from
+``rxh_ready`` into ``rx.release_buffer.rxh_data[2]``. A parent that times
+the block flat should look first at the register bridge's paths in shift
+at FF, where both sides run on clk_scan, and at the scan paths of the RX
+undo log and release buffer at FF, which are the thinnest.
 
-Output paths keep at least +147.7 ps of setup at SS (``rxf_credit``, from
-the core reset's sampling flop), and +32.2 ps of hold in func
-(``txf_data[126]``) and +12.7 ps in shift (``ahb_hrdata[25]``) at FF.
+The reset inputs' rise, in an OpenSTA session with signoff's extraction,
+keeps +12.88 ps of hold at FF (``rst_fab_n``; ``rst_core_n`` +20.84 ps,
+``rst_hst_n`` +20.75 ps, each at its domain's sampling flop) and +63.84 ps
+of setup at SS (``rst_core_n`` into the clock gate ``csr.snapshot_gate``;
+``rst_hst_n`` +74.05 ps, ``rst_fab_n`` +422.55 ps) within its budget.
+
+Output paths keep at least +148.0 ps of setup at SS (``rxf_credit``, from
+the core reset's sampling flop), and +32.4 ps of hold in func
+(``txf_data[126]``) and +12.8 ps in shift (``ahb_hrdata[25]``) at FF.
 
 Clock arrival at the registers, from each clock pin, as the mean of early
 and late arrival, over all registers of the clock (mean, then earliest to
@@ -82,19 +84,19 @@ latest):
 ================== ========= ======================= ======================= =======================
 clock              registers SS                      TT                      FF
 ================== ========= ======================= ======================= =======================
-clk_core           13,122    291.1 (259.6 to 332.5)  217.0 (189.4 to 254.0)  175.9 (149.6 to 210.2)
-clk_hst            1,154     199.9 (186.8 to 213.4)  149.0 (137.2 to 161.2)  121.2 (109.9 to 134.4)
-clk_fab            100       146.9 (142.7 to 154.7)  107.1 (103.9 to 112.8)  84.7 (82.2 to 89.5)
-clk_scan, shift    14,376    346.8 (216.6 to 395.8)  254.0 (149.8 to 296.7)  203.3 (113.0 to 242.3)
-TX macros, func    16 pins   265.6 (250.1 to 276.7)  200.2 (193.3 to 212.6)  163.5 (154.9 to 176.8)
-RX macros, func    16 pins   225.8 (216.9 to 234.0)  167.5 (157.8 to 170.9)  135.3 (125.3 to 141.7)
+clk_core           13,122    291.0 (259.6 to 332.4)  216.9 (189.5 to 253.9)  175.8 (149.6 to 210.1)
+clk_hst            1,154     200.0 (186.9 to 213.5)  149.1 (137.3 to 161.3)  121.3 (110.0 to 134.5)
+clk_fab            100       146.8 (142.5 to 154.7)  107.0 (103.8 to 112.9)  84.7 (82.0 to 89.5)
+clk_scan, shift    14,376    346.7 (216.4 to 395.7)  253.9 (149.7 to 296.6)  203.2 (112.9 to 242.1)
+TX macros, func    16 pins   264.6 (250.3 to 274.1)  199.6 (193.3 to 208.3)  163.1 (154.9 to 173.8)
+RX macros, func    16 pins   225.8 (216.8 to 234.0)  167.5 (157.7 to 170.9)  135.3 (125.3 to 141.7)
 ================== ========= ======================= ======================= =======================
 
 Figures are in ps. clk_scan was timed with ``::scan_enable_at_flops`` set
 to 1 (section Port budgets). The static drop leaves the parent 1.10% on
 VDD and 1.45% on VSS (7.7 and 10.2 mV of 0.7 V).
 
-Power over the full-rate workload is 150.0 mW at TT in run 20, by signoff's
+Power over the full-rate workload is 150.0 mW at TT in run 21, by signoff's
 groups. The macro group holds the macro model's own power (5.86 mW a macro
 from its typical view, mostly internal) and, on top of it, the 1.5 mW a
 macro that the specification counts. The static drop above is computed
@@ -150,7 +152,7 @@ parent's own latency to our clock pin plus our insertion delay. Minimum
 delays are 0 ps, so data from the parent must not change before that mean
 arrival. Port paths have thin hold margins at FF too (``dma_in`` in func
 was the thinnest of the block in runs 09 and 11); the thinnest of the
-current layout are in section Status at run 20.
+current layout are in section Status at run 21.
 
 =============== ========================================= ======== ========== ===========
 interface       ports                                     clock    input max  output max

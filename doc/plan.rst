@@ -633,6 +633,11 @@ signoff's clock-pin limit of 60 ps. With BUFx8 allowed, a trial on run 15's
 global routes took the TX macros from -41.6 to -26.1 ps against the
 registers to -35.2 to -29.3 ps, with 11 cells resized, in about 20 minutes.
 The table of the last recorded run is kept in ``runs/skew_schedule.csv``.
+In run 20 the trim put a BUFx6f delay stage in front of TX bank 2's leaf,
+at the end of a 119 um wire from its tap, and detailed routing made that
+wire slower than its estimate, so the bank arrived 15.6 ps after its
+target. The ECO on the final database takes that stage out (section Timing
+repair), and in run 21 the bank arrived 8.0 ps after its target.
 
 Timing repair
 -------------

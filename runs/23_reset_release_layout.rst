@@ -206,3 +206,6 @@ routed database reads bank 2 at the same 276.7 ps as signoff's.
 
 Not run: the ECO of bank 2's clock, ``signoff run --release``, ``make
 spare-use`` on this layout, and a parent that times the block flat.
+
+The ECO that takes the trim buffer out, together with a hold check of
+the reset inputs' rise, is run 21 (``24_final_eco.rst``).

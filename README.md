@@ -12,28 +12,26 @@ in eight 128x64 register-file macros. A 576-bit host DMA bus crosses the block
 through two register stages, and registers and counters sit behind AHB-Lite.
 The block is one flat level, `hce`, in ASAP7 at 1.0625 GHz.
 
-![Routed block: TX lane north (red), RX lane south (blue), CSR (green), DMA stages (purple), other logic and repair buffers (grey), spare-cell islands (orange), context macros (dark), routed clock nets (black)](runs/pictures/routed_run20.png)
+![Routed block: TX lane north (red), RX lane south (blue), CSR (green), DMA stages (purple), other logic and repair buffers (grey), spare-cell islands (orange), context macros (dark), routed clock nets (black)](runs/pictures/routed_run21.png)
 
-The current design is laid out but does not meet every target. Its RTL
-changed after release 1.2 so that each domain takes its inputs from the
-first edge after its reset input rises (`runs/22_reset_release.rst`). Run
-20 took that RTL through `make signoff` from a clean clone of commit
-ad28002 (`runs/23_reset_release_layout.rst`): to GDS, the ECO, the
-hand-off views, `signoff run signoff/hce.toml --record` and the project's
-checks. Signoff gives SIGNOFF PASS (29 checks pass, five have nothing to
-judge) on the second signoff run, after a fix of the reset crossing entry
-in `signoff/hce.toml` (commit ce97991), and every project check passes but
-one. Every mode and corner keeps at least 5 ps of setup and of hold at
-signoff's extraction: setup at SS is +12.04 ps and
-the thinnest hold is +9.51 ps (shift, FF). One target is missed: the
-clock of TX context macro bank 2 arrives 15.6 ps after its skew schedule
-arrival at SS, where the specification allows 15 ps, so `make
-clock-schedule` fails (the other 30 scheduled pins are within -11.0 to
-+13.0 ps). The ECO that would take out the trim buffer in front of that
-bank was not run. The figures below and the picture are run 20's.
+The current design meets every target and is signed off. Its RTL changed
+after release 1.2 so that each domain takes its inputs from the first edge
+after its reset input rises (`runs/22_reset_release.rst`), and run 20 took
+it to GDS with `make signoff` (`runs/23_reset_release_layout.rst`). Run 21
+is an ECO on run 20's final database (`runs/24_final_eco.rst`). It times
+the reset inputs' rise like any other input, hold included, in the
+functional constraints that signoff, the hand-off and the checks read
+(`constraints/hce_func.sdc` with `eco/reset_rise.patch`), adds the nine hold
+buffers that this needed, and takes out the clock trim buffer in front of
+TX context bank 2, which run 20 clocked 15.6 ps after its scheduled
+arrival, against 15 ps. `make signoff` at commit 18f39c0, with every stage
+up to run 20's final database kept, gives SIGNOFF PASS (29 checks pass,
+five have nothing to judge), and every project check passes. Every mode and
+corner keeps at least 5 ps of setup and of hold at signoff's extraction:
+setup at SS is +12.21 ps and the thinnest hold is +9.75 ps (shift, FF).
+The figures below and the picture are run 21's.
 
-Release 1.2 (tag `v1.2`, commit bd2452d) is the last release and the last
-design that met every target. It is run 19's design (`runs/21_release_1_2.rst`),
+Release 1.2 (tag `v1.2`, commit bd2452d) is the last release. It is run 19's design (`runs/21_release_1_2.rst`),
 signed off with SIGNOFF PASS and `signoff run --release`, with every
 project check passing; its resets release three edges after the input
 rises. Release 1.1 (tag `v1.1`, commit ccecfdd) is run 11's design, also
@@ -42,13 +40,13 @@ commit 5498ca2) is the earlier run 09, which is not signed off.
 
 `make spare-use`, the procedure of a metal-only fix, ran at commit
 bd2452d on a copy of run 19's final database (`runs/21_release_1_2.rst`)
-and has not run on run 20's. It is outside the release and CI, and picks
+and has not run on run 20's or 21's. It is outside the release and CI, and picks
 its net from the database that it is given.
 
 ## Targets
 
-Figures are from run 20 (the current RTL, commit ad28002, see the status
-above). Slack is at signoff's extraction, with 5% OCV and the
+Figures are from run 21 (the current RTL and the ECO on run 20's final
+database, commit 18f39c0, see the status above). Slack is at signoff's extraction, with 5% OCV and the
 specification's uncertainty. Paths through the context macros, power and
 drop are estimates, because the macros have a typical view only.
 
@@ -58,26 +56,26 @@ drop are estimates, because the macros have a typical view only.
 | throughput, RX | 1,000 headers per 1,000 cycles | 1000 | bench `test=workload` |
 | TX latency without back-pressure | at most 8 cycles | 4 lone, 7 in a burst of four | bench `test=latency` |
 | inputs after a reset | acted on from the first edge after the input rises | pass | bench `test=reset_release` |
-| setup at SS, func | slack at least 0 | +12.04 ps (`rx.flit_queue.head_slot[1]` into `rx.unpack.header_low[24]`) | run 20, signoff |
-| hold at SS and FF, func | slack at least 0 | SS +29.35 ps, FF +9.87 ps (an SI pin in the RX release buffer) | run 20, signoff |
-| hold in shift | slack at least 0 | SS +29.35 ps, TT +16.84 ps, FF +9.51 ps | run 20, signoff |
-| port budgets | west 380, east 425, DMA 470, AHB 1000 ps | in the SDC; clk_core port registers within 30.9 ps of the mean at SS, against 47.05 ps | run 20, signoff |
-| clk_core insertion | at most 350 ps | 332.5 ps | run 20, `make clock-schedule` |
-| skew outside the schedule | at most 80 ps | 73.0 ps (259.6 to 332.5 ps) | run 20, `make clock-schedule` |
-| scheduled offsets | at most 120 ps, routed arrival within 15 ps | **not met**: offsets 30 and 70 ps; 30 of 32 pins within 15 ps (-11.0 to +13.0 ps), TX bank 2 +15.6 ps (rclk) and +15.5 ps (wclk) | run 20, `make clock-schedule` |
-| hold buffers | at most 10% of standard-cell area | 4.01% (5,338 cells, 389.1 um2) | run 20, `make targets` |
-| SLVT cells | at most 25% | 0% (SLVT is not in the libraries used) | run 20, `make targets` |
+| setup at SS, func | slack at least 0 | +12.21 ps (`rx.flit_queue.head_slot[1]` into `rx.unpack.header_low[24]`) | run 21, signoff |
+| hold at SS and FF, func | slack at least 0 | SS +29.35 ps, FF +9.90 ps (an SI pin in the RX undo log); the reset rise +12.88 ps at FF (`rst_fab_n`, OpenSTA with signoff's extraction) | run 21, signoff |
+| hold in shift | slack at least 0 | SS +29.35 ps, TT +16.50 ps, FF +9.75 ps | run 21, signoff |
+| port budgets | west 380, east 425, DMA 470, AHB 1000 ps | in the SDC, with the reset inputs at 300, 400 and 1000 ps; clk_core port registers within 30.7 ps of the mean at SS, against 47.05 ps | run 21, signoff |
+| clk_core insertion | at most 350 ps | 332.4 ps | run 21, `make clock-schedule` |
+| skew outside the schedule | at most 80 ps | 72.8 ps (259.6 to 332.4 ps) | run 21, `make clock-schedule` |
+| scheduled offsets | at most 120 ps, routed arrival within 15 ps | offsets 30 and 70 ps; 32 of 32 pins within 15 ps (-10.7 to +13.1 ps), TX bank 2 +8.0 ps | run 21, `make clock-schedule` |
+| hold buffers | at most 10% of standard-cell area | 4.02% (5,347 cells, 389.8 um2) | run 21, `make targets` |
+| SLVT cells | at most 25% | 0% (SLVT is not in the libraries used) | run 21, `make targets` |
 | starting utilization | 52% | 52.0% | run 20, floorplan stage |
-| outline | about 1.3:1, wider than tall; die at most 26,000 um2 | core 177.984 x 138.240 um (die 182.304 x 142.560 um, 25,989 um2), 1.288 | run 20, `make targets`, signoff |
-| static IR drop | at most 3% per rail, counting 1.5 mW per macro | VDD 1.90%, VSS 1.55%, with 7.36 mW per macro (its model's 5.86 mW and the 1.5 mW on top) | run 20, signoff and `make targets` |
-| power at TT, full-rate workload | none | 150.0 mW: standard cells 32.3 mW (46.1 mA at 0.7 V), macros 117.7 mW (168.2 mA) | run 20, signoff |
-| DRC | no class beyond a stock block's | none beyond the stock classes | run 20, signoff |
-| slew | 0.32 ns on data, 60 ps on clock pins at TT | data 0.2781 ns at worst (SS), clock pins 36.6 ps at worst (TT) | run 20, signoff |
-| size | about 50,000 instances and 16 macros | 47,689 cells synthesized, 59,486 standard cells routed, 16 macros | run 20 |
-| spare cells | none | 41 islands, 533 cells | run 20, `build/hce/handoff/hce_spares.csv` |
-| scan shift | every chain returns its pattern | 16 chains, 14,376 flops, pass | run 20, `make scan-shift` |
-| timing models | read back, arcs within the budgets | 4 models pass | run 20, `make check-views` |
-| design, bench, mutants, coverage | signoff bars | pass; mutants 29 of 30 and 20 of 20, lines 100%, branches 99.5% | run 20, signoff |
+| outline | about 1.3:1, wider than tall; die at most 26,000 um2 | core 177.984 x 138.240 um (die 182.304 x 142.560 um, 25,989 um2), 1.288 | run 21, `make targets`, signoff |
+| static IR drop | at most 3% per rail, counting 1.5 mW per macro | VDD 1.90%, VSS 1.55%, with 7.36 mW per macro (its model's 5.86 mW and the 1.5 mW on top) | run 21, signoff and `make targets` |
+| power at TT, full-rate workload | none | 150.0 mW: standard cells 32.3 mW (46.1 mA at 0.7 V), macros 117.7 mW (168.2 mA) | run 21, signoff |
+| DRC | no class beyond a stock block's | none beyond the stock classes | run 21, signoff |
+| slew | 0.32 ns on data, 60 ps on clock pins at TT | data 0.2781 ns at worst (SS), clock pins 36.6 ps at worst (TT) | run 21, signoff |
+| size | about 50,000 instances and 16 macros | 47,689 cells synthesized, 59,494 standard cells routed, 16 macros | run 21 |
+| spare cells | none | 41 islands, 533 cells | run 21, `build/hce/handoff/hce_spares.csv` |
+| scan shift | every chain returns its pattern | 16 chains, 14,376 flops, pass | run 21, `make scan-shift` |
+| timing models | read back, arcs within the budgets | 4 models pass | run 21, `make check-views` |
+| design, bench, mutants, coverage | signoff bars | pass; mutants 29 of 30 and 20 of 20, lines 100%, branches 99.5% | run 21, signoff |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -106,7 +104,7 @@ needs Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (in
 | `make ci` | the test command: the four-state reset check, the flow through global placement with the floorplan rules, the model tests, signoff's lock, design, bench, coverage and mutants checks, and `signoff run --early` on the placed database |
 | `make reset-x` | Icarus simulation in which no control output may be unknown once each reset has acted; it must also refuse a core that is never reset |
 | `make synth`, `make floorplan`, `make place` | the flow stages up to placement; each is redone only when the content of its inputs changes |
-| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trees with the skew schedule and the repair in both modes, global routing with a trim of the context macros' clock leaves, detailed routing, the timing ECO on the routed database (one mode and one corner a session, routing only the nets that it changed), and the final database with its GDS in `build/hce/` |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | clock trees with the skew schedule and the repair in both modes, global routing with a trim of the context macros' clock leaves, detailed routing, the timing ECO on the routed database (one mode and one corner a session, routing only the nets that it changed), and the final database with its GDS in `build/hce/`, which the ECO below starts from |
 | `make func-sdc` | writes the functional constraints that signoff, the hand-off and the checks read, `build/hce/eco/hce_func.sdc`: `constraints/hce_func.sdc`, which the layout flow up to `make final` reads, with `eco/reset_rise.patch` applied, which times the reset inputs' rise with a hold check |
 | `make final-eco`, `make eco-final` | the ECO on the final database (`eco/final_eco.tcl`): hold repair at FF under those constraints and TX bank 2's clock leaf driven without its trim buffer, a route of only the changed nets in sessions of their own, then its final database, GDS and extraction in `build/hce/eco/` |
 | `make check-floorplan` | holds the placed design and the flow's settings to the floorplan and scan rules |
@@ -125,17 +123,16 @@ outside the checkout.
 
 ## Open items
 
-- TX context bank 2's clock arrives 15.6 ps after its schedule arrival at
-  SS in run 20, against the specification's 15 ps (`make clock-schedule`
-  fails). The clock trim at global route put a trim buffer on a long wire
-  in front of the bank, and the detailed route made that wire slower than
-  its estimate. Taking the trim buffer out by an ECO on the routed
-  database was not run; setup around the bank has +25.28 ps or more at SS
-  in an OpenSTA session with signoff's extraction.
+- The layout flow up to the final database reads `constraints/hce_func.sdc`,
+  in which the reset inputs' rise has no hold check, and only the ECO on
+  the final database repairs that hold, under the patched copy. A new run
+  to GDS should take `eco/reset_rise.patch` into the constraints
+  themselves, and design.json's `flow.sdc` with them (signoff notes that it
+  names a file that the main mode does not list).
 - Each stop of the ECO's route on a pin without access (DRT-1231) costs a
   whole route in a fresh session. Run 20 met two such pins, other than
   runs 18 and 19's two, and its ECO took 182 minutes (run 19: 97). The
-  pins are not found before the route.
+  pins are not found before the route. Run 21's ECO route met none.
 - The clock trim at global route took 25.6 minutes in run 20 (the global
   route stage took 43.5 minutes in all).
 - The ECO's shift setup counts the clock gates' SE pins, which signoff
@@ -158,9 +155,10 @@ outside the checkout.
   checks that margin.
 - Run 20's detailed route took 123 minutes, against run 19's 51, for the
   same number of passes to a clean result, and its ECO route sessions took
-  up to 85 minutes, against 27 to 33 in run 19. Global routing has no overflow. Run
-  20's CSR lies in the channels around the fourth TX macro, where run 19's
-  lay along the north edge; whether that slows the router was not traced.
+  up to 85 minutes, against 27 to 33 in run 19, and run 21's route of 17
+  changed nets took 79 minutes. Global routing has no overflow. Run 20's
+  CSR lies in the channels around the fourth TX macro, where run 19's lay
+  along the north edge; whether that slows the router was not traced.
 - One mutant survives (the undo-log reservation bit in unpack). The release
   buffer's reservation is never below the undo log's, so no test can show
   it.
