@@ -71,7 +71,8 @@ The reset inputs' rise, in an OpenSTA session with signoff's extraction,
 keeps +12.88 ps of hold at FF (``rst_fab_n``; ``rst_core_n`` +20.84 ps,
 ``rst_hst_n`` +20.75 ps, each at its domain's sampling flop) and +63.84 ps
 of setup at SS (``rst_core_n`` into the clock gate ``csr.snapshot_gate``;
-``rst_hst_n`` +74.05 ps, ``rst_fab_n`` +422.55 ps) within its budget.
+``rst_hst_n`` +74.05 ps, ``rst_fab_n`` +422.55 ps) with the NIC's budgets
+(section Port budgets).
 
 Output paths keep at least +148.0 ps of setup at SS (``rxf_credit``, from
 the core reset's sampling flop), and +32.4 ps of hold in func
