@@ -177,3 +177,19 @@ What was not checked
   the rise no hold check, so a new run to GDS repairs that hold only in
   the ECO.
 - A reset released outside its budget was not simulated.
+
+Release 1.3
+-----------
+
+``signoff run signoff/hce.toml -D build=build/hce --release`` on the same
+database, at commit 6313b10 (the pending list empty, ``runs/signoff.csv``
+as run 21 wrote it)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS hce: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.3 is run 21's design, and the tag ``v1.3`` marks commit 6313b10.
+Its hand-off views are those that run 21's ``make signoff`` wrote. Unlike
+release 1.2, it was not built by a ``make signoff`` from a clean clone: run
+21 kept run 20's stages up to the final database, which a clean clone of
+commit ad28002 built with the same flow inputs.

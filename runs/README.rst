@@ -59,7 +59,7 @@ Records:
 - `21_release_1_2.rst`: ``make signoff`` from a clean clone with SIGNOFF PASS and every margin kept (run 19), and release 1.2 with its ``signoff run --release`` verdict
 - `22_reset_release.rst`: the reset release at the first edge after each rise, its bench run, the placement that stopped the first version, the review's two faults, and run 20, the first clean ``make signoff`` of the changed RTL, stopped before signoff
 - `23_reset_release_layout.rst`: run 20 resumed from the ECO to signoff: the reset crossing entry that failed signoff, the second signoff run, every margin kept, and TX bank 2's clock 15.6 ps off its schedule arrival
-- `24_final_eco.rst`: the ECO on run 20's final database (run 21): the reset inputs' rise timed for hold with the NIC's budgets, nine hold buffers, TX bank 2's trim buffer taken out, SIGNOFF PASS and every project check
+- `24_final_eco.rst`: the ECO on run 20's final database (run 21): the reset inputs' rise timed for hold with the NIC's budgets, nine hold buffers, TX bank 2's trim buffer taken out, SIGNOFF PASS and every project check, and release 1.3
 - `pictures/routed_1_2.png`: run 19's routed block (release 1.2), spare islands in orange
 - `pictures/routed_run20.png`: run 20's routed block (the reset release), spare islands in orange
 - `pictures/routed_run21.png`: run 21's routed block (the ECO on run 20's), spare islands in orange

@@ -30,8 +30,10 @@ five have nothing to judge), and every project check passes. Every mode and
 corner keeps at least 5 ps of setup and of hold at signoff's extraction:
 setup at SS is +12.21 ps and the thinnest hold is +9.75 ps (shift, FF).
 The figures below and the picture are run 21's.
+`signoff run --release` on the same database also gives SIGNOFF PASS, and
+run 21's design is release 1.3 (tag `v1.3`, commit 6313b10).
 
-Release 1.2 (tag `v1.2`, commit bd2452d) is the last release. It is run 19's design (`runs/21_release_1_2.rst`),
+Release 1.2 (tag `v1.2`, commit bd2452d) is the previous release. It is run 19's design (`runs/21_release_1_2.rst`),
 signed off with SIGNOFF PASS and `signoff run --release`, with every
 project check passing; its resets release three edges after the input
 rises. Release 1.1 (tag `v1.1`, commit ccecfdd) is run 11's design, also
