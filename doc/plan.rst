@@ -772,7 +772,7 @@ does. It also drives TX bank 2's clock leaf buffer from the input net of
 the trim buffer in front of it and removes that buffer (section Clock
 trees and skew schedule). Signoff's frozen check compares its result with
 the final database: placement, pins, outline and clock tree are kept, with
-the trim buffer as the one exception.
+the trim buffer and the leaf buffer behind it as the exceptions.
 
 Power grid and static drop
 --------------------------

@@ -37,7 +37,8 @@ bank 2's leaf buffer to the trim buffer's input net and removes the trim
 buffer, repairs hold at FF to 10 ps under the patched constraints with the
 timing ECO's setup guard, and routes the changed nets in a session of its
 own with ``flow/eco.tcl``. Signoff's frozen check compares the result with
-run 20's final database, with the trim buffer as its one exception.
+run 20's final database, with the trim buffer and the leaf buffer, whose
+driver changed, as its exceptions.
 
 Budgets of the rise
 -------------------
@@ -73,8 +74,8 @@ against a clock. The specification gives the resets none, so
 ``signoff/hce.toml`` lists these three as ``[[timing.port]]`` entries, and
 the sdc check passed with them on run 20's database.
 
-Hold of the rise before the ECO, at FF, was short only at the three
-sampling flops of ``hce_reset_sync``: ``core_reset_sync.active`` +8.91 ps,
+Hold of the rise before the ECO, at FF, was under the 10 ps margin only at
+the three sampling flops of ``hce_reset_sync``: ``core_reset_sync.active`` +8.91 ps,
 ``hst_reset_sync.active`` -13.97 ps, ``fab_reset_sync.active`` +1.47 ps.
 Every other register that the rise reaches had +16.7 ps or more. The ECO's
 session read the same three figures as signoff's extraction, to 0.01 ps.
