@@ -147,8 +147,11 @@ final: eco
 
 # ECO ON THE FINAL DATABASE
 # The functional constraints that signoff, the hand-off and the checks read
-# are constraints/hce_func.sdc with eco/reset_rise.patch applied to a copy,
-# which times the reset inputs' rise with a hold check. The ECO repairs hold
+# are constraints/hce_func.sdc with eco/reset_rise.patch and then
+# eco/bridge_bounds.patch applied to a copy. The first times the reset
+# inputs' rise with a hold check, and the second bounds the register
+# bridge's request and acknowledge so that a request withdrawn by a fab
+# reset is answered before the fab side looks again. The ECO repairs hold
 # under them at the fast corner, drives TX bank 2's clock leaf without its
 # trim buffer, and routes the changed nets in sessions of their own, as the
 # timing ECO does. It writes its own final database, GDS and extraction, and
@@ -166,7 +169,9 @@ ECO_ROUTE_FINAL   = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl HCE_ECO_ST
 
 func-sdc:
 	@mkdir -p $(ECO_BUILD)
-	@patch -s -r - -o - constraints/hce_func.sdc eco/reset_rise.patch > $(FUNC_SDC).new
+	@patch -s -r - -o - constraints/hce_func.sdc eco/reset_rise.patch > $(FUNC_SDC).reset
+	@patch -s -r - -o - $(FUNC_SDC).reset eco/bridge_bounds.patch > $(FUNC_SDC).new
+	@rm $(FUNC_SDC).reset
 	@if cmp -s $(FUNC_SDC).new $(FUNC_SDC); then rm $(FUNC_SDC).new; else mv $(FUNC_SDC).new $(FUNC_SDC); fi
 
 final-eco: final func-sdc
@@ -225,7 +230,7 @@ handoff: eco-final
 	    -- $(SHELL) -c 'set -e; \
 	        for mode in $(HANDOFF_MODES); do \
 	            source=constraints/hce_$$mode.sdc; name=$$source; \
-	            if [ $$mode = func ]; then source=$(FUNC_SDC); name="$$name with eco/reset_rise.patch"; fi; \
+	            if [ $$mode = func ]; then source=$(FUNC_SDC); name="$$name with eco/reset_rise.patch and eco/bridge_bounds.patch"; fi; \
 	            $(HANDOFF_SDC) RUN_LOG_NAME_STEM=7_sdc_$$mode; \
 	            $(HANDOFF_SDC) RUN_LOG_NAME_STEM=7_sdc_$${mode}_read_back HCE_SDC_READ_BACK=1; \
 	            for corner in $(HANDOFF_CORNERS); do $(HANDOFF_MODEL) RUN_LOG_NAME_STEM=7_model_$${mode}_$$corner; done; \

@@ -21,7 +21,8 @@ reason = "the ECO removes the trim buffer in front of TX bank 2's clock leaf buf
 
 # MODES
 # The functional constraints are constraints/hce_func.sdc with
-# eco/reset_rise.patch, which make applies to a copy.
+# eco/reset_rise.patch and eco/bridge_bounds.patch, which make applies to a
+# copy.
 [[mode]]
 name = "func"
 sdc = ["$build/eco/hce_func.sdc"]
@@ -81,23 +82,23 @@ reason = "outside resets. Each falls at any time and is sampled by a flop of its
 scheme = "synchroniser"
 from = ["csr.request$*"]
 to = ["csr.request_sync.first_stage$*"]
-reason = "bridge request level from clk_fab, held until the acknowledge is seen"
+reason = "bridge request level from clk_fab, held until the acknowledge is seen or until a fab reset withdraws it. Its bound and the acknowledge's, 400 ps each, make the acknowledge of a withdrawn request fall at the fab side's first stage before the fab side samples the answer to its first request after the reset, at R+2 (specification, Crossings)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["csr.request_address*", "csr.request_write$*", "csr.request_data*"]
-reason = "request address, write flag and data, loaded with or before the request and held until its acknowledge falls. The core side takes them only after request_sync has passed the request"
+reason = "request address, write flag and data, loaded with or before the request and held until its acknowledge falls, or after a fab reset until R+1, which the request's bound keeps about 700 ps after the core side's last sample of a withdrawn request. The core side takes them at one edge, two edges after request_sync's first stage has taken the request"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["csr.acknowledge$*"]
 to = ["csr.acknowledge_sync.first_stage$*"]
-reason = "bridge acknowledge level from clk_core, held until the request is seen to fall"
+reason = "bridge acknowledge level from clk_core, held until the request is seen to fall. After a fab reset the fab side waits two edges and then sends no request while the synchronized acknowledge is high, and the two crossing bounds make a withdrawn request's acknowledge fall at the first stage before R+2, so it is never taken as an answer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["csr.acknowledge_data*"]
-reason = "read data, loaded before the acknowledge rises and held until the next request. The fab side takes it only after acknowledge_sync has passed the acknowledge"
+reason = "read data, loaded one edge before the acknowledge rises and held until the core side takes the next request. The fab side takes it only after acknowledge_sync has passed the acknowledge of its own request"
 
 [[crossing]]
 scheme = "synchroniser"
