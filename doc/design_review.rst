@@ -7,8 +7,10 @@ requirements alone. Each row is a case that broke the plan, worked step by
 step, with the fix and the test or run that covers it. Rows R1 to R10 come from
 the first review, S1 to S5 from the second, M1 from the model check of the
 RX pipeline, T1 from a bench run on the released design, U1 and U2 from
-a review of T1's fix by a reviewer who had no part in it, and V1 from a
-simulation of the early rise that the constraints then allowed.
+a review of T1's fix by a reviewer who had no part in it, V1 from a
+simulation of the early rise that the constraints then allowed, and W1
+from a simulation of the bridge's crossings at the delays that the
+constraints then allowed.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +222,20 @@ simulation of the early rise that the constraints then allowed.
        1.0 ns on clk_fab. Hold buffers in front of the three sampling flops
        met the hold check.
      - signoff's hold check of the reset rise at SS and FF (run 21)
+   * - W1
+     - A minimum-length fab reset falls just after the address phase of a
+       core write, so the request rises at E1 and is withdrawn at E2 = R.
+       With the request's crossing at 941 ps and the acknowledge's at
+       470.5 ps, both within their bounds, the withdrawn request's
+       acknowledge reached the fab side's first stage after its sample at
+       R+1 and was taken at R+2 as the answer to a read of counter 3 LO
+       with its address phase at R+1. The read completed OKAY with the
+       write's acknowledge data, 0.
+     - high
+     - The request and acknowledge crossings are bounded to 400 ps each, so
+       that a withdrawn request's acknowledge falls before R+2
+       (d_r + d_a < 2 x 2,000 - 3 x 941 = 1,177 ps, with 377 ps left for
+       skew and setup). The request's bound also makes the core side sample
+       a withdrawn request's contents before the first access after the
+       reset loads new ones at R+1.
+     - signoff's timing check of the two bounds at SS on the layout (run 22)

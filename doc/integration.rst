@@ -200,7 +200,12 @@ clk_scan    10 ns     60 / 8 ps       every flop in shift, stopped in func
 =========== ========= =============== ===============================================
 
 The three functional clocks are asynchronous to each other, and the only
-crossings are between clk_fab and clk_core inside the register bridge. Each
+crossings are between clk_fab and clk_core inside the register bridge. The
+functional constraints bound each of them with a maximum delay and no hold
+check. The request and acknowledge levels are bounded to 400 ps each, so
+that after a fab reset the acknowledge of a withdrawn request is gone
+before the fab side looks for an answer (Muphrid-HCE specification,
+Crossings). A parent that times the block flat keeps these bounds. Each
 functional clock goes through a clock mux (AO21x2) placed under its pin,
 which passes clk_scan while ``scan_mode`` is 1. No clock is generated inside
 the block or sent out of it.
@@ -305,7 +310,8 @@ port            clock    minimum length                      a reset of this dom
                                                              and counters, sets the refresh bitmap, then
                                                              sweeps every context in 128 cycles
 ``rst_fab_n``   clk_fab  2 clk_fab cycles while it runs      clears the AHB side and withdraws a request in
-                                                             flight to the core side
+                                                             flight to the core side; the first core access
+                                                             after it gets its own response
 ``rst_hst_n``   clk_hst  2 clk_hst cycles while it runs      clears both DMA stages to zero
 =============== ======== =================================== ===============================================
 

@@ -135,7 +135,9 @@ verdict with no flit to judge                   ignored and counted
 AHB access to a core register during a core     ERROR response, without reaching the core
 reset or sweep
 core reset while a core access waits            ERROR response; the access may or may not have taken effect
-fab reset while a core access is in flight      the access takes effect at most once; no response is given
+fab reset while a core access is in flight      the access takes effect at most once; no response is given. The
+                                                first core access after the reset waits until that access's
+                                                acknowledge has fallen and gets its own response
 header offered in the cycle a core reset        taken at the first clk_core edge after ``rst_core_n`` falls, where
 asserts                                         ``txh_ready`` is still 1, and lost with the pipelines like every
                                                 header taken up to that edge; ``txh_ready`` is 0 at every later

@@ -332,6 +332,31 @@ Crossings
   (qualified by the acknowledge's synchronizer), and a ``core_active`` level;
 * clk_hst has no crossing: the DMA stages take no other signal.
 
+The levels are held until answered, so their crossings need no hold check
+and only a bound on their delay. Each is bounded to one clk_core period,
+except the request contents (two periods, since the core side takes them
+two edges after the request's first stage) and the request and
+acknowledge levels, which are bounded tighter for a fab reset.
+
+A fab reset can withdraw a request that the core side has not answered
+yet. The core side then still takes it and raises and lowers its
+acknowledge. The fab side waits two edges after the reset (the ``settle``
+flops) and takes the answer to its first request from the acknowledge
+synchronizer's sample at R+2 at the earliest. The withdrawn request's
+acknowledge must therefore have fallen at that synchronizer's first stage
+before R+2. With the request cleared at R or earlier, its fall takes at most one
+clk_core period to be sampled and two more edges to lower the acknowledge,
+so with d_r and d_a the request's and the acknowledge's crossing delays,
+
+    d_r + d_a + 3 x 941 ps < 2 x 2,000 ps, that is d_r + d_a < 1,177 ps.
+
+Both are bounded to 400 ps, which leaves 377 ps for the skew of the two
+trees between the launching and sampling registers and for the first
+stage's setup window. The same bound keeps the request contents: the core
+side samples a withdrawn request's contents at most 823 ps plus d_r after
+R, and the first access after the reset loads new ones at R+1, about
+700 ps later.
+
 Resets
 ------
 
@@ -379,7 +404,8 @@ fab        Clears the AHB side and its view of the core (STATUS bit 0). A reques
            the core side is withdrawn. If the core
            side has already seen it, the access takes effect there once and its response is lost.
            After the reset the fab side sends no request until the acknowledge of any earlier
-           one has fallen, so a stale acknowledge is ignored.
+           one has fallen, so a stale acknowledge is ignored. A withdrawn request's
+           acknowledge falls before R+2 by the crossings' bounds (section Crossings).
 hst        Clears both DMA stages to zero. ``dma_out`` is 0 after E2 up to and including R+1,
            and after R+2 holds the word taken at R+1.
 ========== =====================================================================================
@@ -762,17 +788,19 @@ session and stopped at 704 violations, while run 14's fresh session routed
 clean. The result, with fill and its GDS, is the final database.
 
 A change asked for after that is an ECO on the final database, which keeps
-it for comparison. The one ECO so far times the reset inputs' rise with a
-hold check (section Resets): ``eco/reset_rise.patch`` changes a copy of
-the functional constraints, and signoff, the hand-off and the project's
-checks read that copy. The ECO reads the final database with its
-extraction and those constraints, repairs hold at FF to 10 ps with the
-timing ECO's setup guard, and routes the changed nets as the timing ECO
-does. It also drives TX bank 2's clock leaf buffer from the input net of
-the trim buffer in front of it and removes that buffer (section Clock
-trees and skew schedule). Signoff's frozen check compares its result with
-the final database: placement, pins, outline and clock tree are kept, with
-the trim buffer and the leaf buffer behind it as the exceptions.
+it for comparison. The one ECO so far changes the functional constraints in
+two patches on a copy, which signoff, the hand-off and the project's checks
+read. ``eco/reset_rise.patch`` times the reset inputs' rise with a hold
+check (section Resets), and ``eco/bridge_bounds.patch`` bounds the bridge's
+request and acknowledge to 400 ps (section Crossings). The ECO reads the
+final database with its extraction and those constraints, repairs hold at
+FF to 10 ps with the timing ECO's setup guard, and routes the changed nets
+as the timing ECO does. It also drives TX bank 2's clock leaf buffer from
+the input net of the trim buffer in front of it and removes that buffer
+(section Clock trees and skew schedule). Signoff's frozen check compares
+its result with the final database: placement, pins, outline and clock tree
+are kept, with the trim buffer and the leaf buffer behind it as the
+exceptions.
 
 Power grid and static drop
 --------------------------
