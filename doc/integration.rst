@@ -15,12 +15,13 @@ from a register, so no path runs from port to port. Behaviour at the ports
 and registers is given in Muphrid-HCE interface, and the formats, pipelines
 and floorplan in Muphrid-HCE specification.
 
-Status at run 21
+Status at run 22
 ----------------
 
-Every figure in this section is from run 21, the ECO on run 20's final
-database, taken through ``make signoff`` at commit 18f39c0, with slack at
-signoff's extraction, 5% OCV and the specification's uncertainty. When a
+Every figure in this section is from run 22, the ECO on run 20's final
+database under the functional constraints with both patches, taken through
+``make signoff`` at commit c77aadb, with slack at signoff's extraction, 5%
+OCV and the specification's uncertainty. When a
 later run is recorded, this section is replaced as a whole. The other
 sections give rules and design facts that do not change from run to run.
 
@@ -31,7 +32,7 @@ least 5 ps of setup and of hold, the margin that the plan leaves for a
 parent that times the block flat.
 
 =============================== ====================== ============================================== =======
-item                            limit                  run 21                                         state
+item                            limit                  run 22                                         state
 =============================== ====================== ============================================== =======
 port registers against the mean 47.05 / 50 / 100 ps    clk_core 30.7, clk_hst 13.6, clk_fab 8.0 ps    met
                                                        at SS
@@ -67,8 +68,10 @@ the block flat should look first at the register bridge's paths in shift
 at FF, where both sides run on clk_scan, and at the scan paths of the RX
 undo log and release buffer at FF, which are the thinnest.
 
-The reset inputs' rise, in an OpenSTA session with signoff's extraction,
-keeps +12.88 ps of hold at FF (``rst_fab_n``; ``rst_core_n`` +20.84 ps,
+The register bridge's request and acknowledge keep +50.8 ps and +270.4 ps
+against their 400 ps bounds at SS (section Clocks).
+
+The reset inputs' rise, in signoff's timing, keeps +12.88 ps of hold at FF (``rst_fab_n``; ``rst_core_n`` +20.84 ps,
 ``rst_hst_n`` +20.75 ps, each at its domain's sampling flop) and +63.84 ps
 of setup at SS (``rst_core_n`` into the clock gate ``csr.snapshot_gate``;
 ``rst_hst_n`` +74.05 ps, ``rst_fab_n`` +422.55 ps) with the NIC's budgets
@@ -97,7 +100,7 @@ Figures are in ps. clk_scan was timed with ``::scan_enable_at_flops`` set
 to 1 (section Port budgets). The static drop leaves the parent 1.10% on
 VDD and 1.45% on VSS (7.7 and 10.2 mV of 0.7 V).
 
-Power over the full-rate workload is 150.0 mW at TT in run 21, by signoff's
+Power over the full-rate workload is 150.0 mW at TT in run 22, by signoff's
 groups. The macro group holds the macro model's own power (5.86 mW a macro
 from its typical view, mostly internal) and, on top of it, the 1.5 mW a
 macro that the specification counts. The static drop above is computed
@@ -153,7 +156,7 @@ parent's own latency to our clock pin plus our insertion delay. Minimum
 delays are 0 ps, so data from the parent must not change before that mean
 arrival. Port paths have thin hold margins at FF too (``dma_in`` in func
 was the thinnest of the block in runs 09 and 11); the thinnest of the
-current layout are in section Status at run 21.
+current layout are in section Status at run 22.
 
 =============== ========================================= ======== ========== ===========
 interface       ports                                     clock    input max  output max

@@ -33,6 +33,7 @@ run stage reached               commit  WNS   TNS    hold  overflow DRC    cells
 19  clean make signoff, PASS    bd2452d +17.2 0      +7.7  0        0      57,984 9,607
 20  make signoff, schedule miss ad28002 +12.0 0      +9.5  0        0      59,486 9,707
 21  ECO on run 20, make signoff 18f39c0 +12.2 0      +9.8  n/r      0      59,494 9,707
+22  ECO again, bridge bounds    c77aadb +12.2 0      +9.8  n/r      0      59,494 9,707
 === =========================== ======= ===== ====== ===== ======== ====== ====== =====
 
 Records:
@@ -60,9 +61,10 @@ Records:
 - `22_reset_release.rst`: the reset release at the first edge after each rise, its bench run, the placement that stopped the first version, the review's two faults, and run 20, the first clean ``make signoff`` of the changed RTL, stopped before signoff
 - `23_reset_release_layout.rst`: run 20 resumed from the ECO to signoff: the reset crossing entry that failed signoff, the second signoff run, every margin kept, and TX bank 2's clock 15.6 ps off its schedule arrival
 - `24_final_eco.rst`: the ECO on run 20's final database (run 21): the reset inputs' rise timed for hold with the NIC's budgets, nine hold buffers, TX bank 2's trim buffer taken out, SIGNOFF PASS and every project check, and release 1.3
+- `25_bridge_bounds.rst`: the register bridge's request and acknowledge bounded to 400 ps each for a fab reset, the ECO run again under those constraints (run 22), SIGNOFF PASS and every project check
 - `pictures/routed_1_2.png`: run 19's routed block (release 1.2), spare islands in orange
 - `pictures/routed_run20.png`: run 20's routed block (the reset release), spare islands in orange
-- `pictures/routed_run21.png`: run 21's routed block (the ECO on run 20's), spare islands in orange
-- `skew_schedule.csv`: the skew schedule of the last recorded run (run 21), written by ``make schedule-table``
-- `signoff.csv`: signoff's figures of the last recorded run (run 21), written by ``signoff run --record`` in its ``make signoff``
+- `pictures/routed_run21.png`: run 21's routed block (the ECO on run 20's), spare islands in orange; run 22's picture is the same file byte for byte
+- `skew_schedule.csv`: the skew schedule of the last recorded run (run 22), written by ``make schedule-table``
+- `signoff.csv`: signoff's figures of the last recorded run (run 22), written by ``signoff run --record`` in its ``make signoff``
 - `11_view_readback.rst`: the hand-off views of run 08 read back into a fresh session

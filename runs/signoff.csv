@@ -10,7 +10,7 @@ hce,die_area_um2,25989.3
 hce,excepted_endpoints,162
 hce,exceptions,16
 hce,hold_slack_ns,0.009754
-hce,max_delays_ns,2.823
+hce,max_delays_ns,3.223
 hce,period_ns,0.941
 hce,power_mw,149.971
 hce,setup_slack_ns,0.012211

@@ -1,4 +1,4 @@
-# scripts/schedule_table.tcl, the build of eco-final stage stamp d2fabf87: build/hce/eco/final.odb with build/signoff/hce/parasitics/SS.spef at SS, clk_core register mean 291.0 ps
+# scripts/schedule_table.tcl, the build of eco-final stage stamp 13ca7dfa: build/hce/eco/final.odb with build/signoff/hce/parasitics/SS.spef at SS, clk_core register mean 291.0 ps
 group,pin,offset_ps,target_ps,routed_ps,difference_ps,launch,capture,capture_registers,slack_ps,slack_without_offset_ps,path
 tx_context_macros,tx.lookup.bank_ram[0].ram.macro/rclk,30,261.0,262.3,+1.4,tx.lookup.bank_ram[0].ram.macro,tx.lookup.decision_line_delta[11]$_DFF_P_,20,24.6,-7.6,TX context read: macro read data through bank select and forwarding into the decision-stage registers
 tx_context_macros,tx.lookup.bank_ram[0].ram.macro/wclk,30,261.0,262.5,+1.5,tx.lookup.bank_ram[0].ram.macro,tx.lookup.decision_line_delta[11]$_DFF_P_,20,24.6,-7.6,TX context read: macro read data through bank select and forwarding into the decision-stage registers
