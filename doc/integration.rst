@@ -21,9 +21,9 @@ Status at run 22
 Every figure in this section is from run 22, the ECO on run 20's final
 database under the functional constraints with both patches, taken through
 ``make signoff`` at commit c77aadb, with slack at signoff's extraction, 5%
-OCV and the specification's uncertainty. When a
-later run is recorded, this section is replaced as a whole. The other
-sections give rules and design facts that do not change from run to run.
+OCV and the specification's uncertainty. When a later run is recorded, this
+section is replaced as a whole. The other sections give rules and design
+facts that do not change from run to run.
 
 Signoff's verdict is SIGNOFF PASS: 29 checks pass, and five have nothing
 to judge (antenna, rebuilt, levels, faults, record). Every project check
@@ -71,11 +71,11 @@ undo log and release buffer at FF, which are the thinnest.
 The register bridge's request and acknowledge keep +50.8 ps and +270.4 ps
 against their 400 ps bounds at SS (section Clocks).
 
-The reset inputs' rise, in signoff's timing, keeps +12.88 ps of hold at FF (``rst_fab_n``; ``rst_core_n`` +20.84 ps,
-``rst_hst_n`` +20.75 ps, each at its domain's sampling flop) and +63.84 ps
-of setup at SS (``rst_core_n`` into the clock gate ``csr.snapshot_gate``;
-``rst_hst_n`` +74.05 ps, ``rst_fab_n`` +422.55 ps) with the NIC's budgets
-(section Port budgets).
+The reset inputs' rise, in signoff's timing, keeps +12.88 ps of hold at FF
+(``rst_fab_n``; ``rst_core_n`` +20.84 ps, ``rst_hst_n`` +20.75 ps, each at
+its domain's sampling flop) and +63.84 ps of setup at SS (``rst_core_n``
+into the clock gate ``csr.snapshot_gate``; ``rst_hst_n`` +74.05 ps,
+``rst_fab_n`` +422.55 ps) with the NIC's budgets (section Port budgets).
 
 Output paths keep at least +148.0 ps of setup at SS (``rxf_credit``, from
 the core reset's sampling flop), and +32.4 ps of hold in func
