@@ -143,7 +143,8 @@ outside the checkout.
 - Each stop of the ECO's route on a pin without access (DRT-1231) costs a
   whole route in a fresh session. Run 20 met two such pins, other than
   runs 18 and 19's two, and its ECO took 182 minutes (run 19: 97). The
-  pins are not found before the route. Run 21's ECO route met none.
+  pins are not found before the route. The ECO routes of runs 21 and 22
+  met none.
 - The clock trim at global route took 25.6 minutes in run 20 (the global
   route stage took 43.5 minutes in all).
 - The ECO's shift setup counts the clock gates' SE pins, which signoff
