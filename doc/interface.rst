@@ -66,6 +66,13 @@ Offsets are byte addresses on ``ahb_haddr``. Fab registers answer in the
 cycle after the address phase. Core registers go through the bridge and take
 about 6 clk_fab cycles, during which ``ahb_hreadyout`` is 0.
 
+Address and control are taken only at an edge where ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` (NONSEQ or SEQ) are 1. Write data is
+taken only in the write's data phase, where the manager holds it until
+``ahb_hreadyout`` is 1. Their values at every other edge have no effect,
+including the address and control of an IDLE transfer in a core access's
+waited cycles.
+
 ======== =============== ====== ====== =================================================================
 offset   name            domain access content
 ======== =============== ====== ====== =================================================================

@@ -300,6 +300,12 @@ reached through a request and acknowledge bridge to clk_core. An access to one
 while the core is in reset or sweeping completes with ERROR. The register map
 is in the interface notes.
 
+Address and control are taken only in an address phase, and write data only
+in the write's data phase before the request to the core side rises. The
+bridge holds its own copy of the address, direction and data for the core
+side until the next core access, so address and control may change freely
+in the waited cycles that follow.
+
 Counters are 48 bits and wrap. A write to SNAPSHOT copies every counter into
 its snapshot register in one clk_core cycle, and counter reads return the
 snapshot. A core reset clears the counters and the snapshots.

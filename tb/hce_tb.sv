@@ -169,13 +169,15 @@ module hce_tb;
     end
   end
 
+  localparam real FAB_PERIOD_NS = 2.0;
+
   initial begin
     #1.3;
     forever begin
       clk_fab = 1'b1;
-      #1.0;
+      #(FAB_PERIOD_NS / 2.0);
       clk_fab = 1'b0;
-      #1.0;
+      #(FAB_PERIOD_NS / 2.0);
     end
   end
 
@@ -257,6 +259,33 @@ module hce_tb;
 
   // AHB-LITE MANAGER
   // One process runs every transfer, in the order the requests were posted.
+  // Address and control carry noise outside their address phase, and so
+  // does the write data outside a write's data phase, so that a value taken
+  // from them at any other edge shows at the ports. The noise has its own
+  // generator, which leaves the other processes' random draws as they were.
+  // It changes 100 ps after an edge, clear of the design's sampling there.
+  localparam real BUS_NOISE_DELAY_NS = 0.1;
+  logic [31:0]    bus_noise_state = 32'h2545_f491;
+
+  function automatic logic [31:0] bus_noise();
+    bus_noise_state ^= bus_noise_state << 13;
+    bus_noise_state ^= bus_noise_state >> 17;
+    bus_noise_state ^= bus_noise_state << 5;
+    return bus_noise_state;
+  endfunction
+
+  task automatic drive_idle_bus();
+    logic [31:0] noise;
+    noise = bus_noise();
+    ahb_hsel <= noise[31];
+    ahb_htrans <= 2'b00;
+    ahb_haddr <= noise[11:0];
+    ahb_hwrite <= noise[12];
+    ahb_hsize <= noise[15:13];
+    ahb_hburst <= noise[18:16];
+    ahb_hprot <= noise[22:19];
+  endtask
+
   ahb_request_t ahb_requests[$];
   logic [31:0]  ahb_read_data[int];
   int           ahb_response[int];
@@ -286,6 +315,7 @@ module hce_tb;
       ahb_hsize <= request.size;
       ahb_hburst <= 3'd0;
       ahb_hprot <= 4'b0011;
+      ahb_hwdata <= bus_noise();
 
       // Address phase
       forever begin
@@ -303,9 +333,9 @@ module hce_tb;
           break;
         end
       end
-      ahb_hsel <= 1'b0;
-      ahb_htrans <= 2'b00;
-      ahb_hwdata <= request.data;
+      #(BUS_NOISE_DELAY_NS);
+      drive_idle_bus();
+      ahb_hwdata <= request.write ? request.data : bus_noise();
 
       // Data phase
       error_wait = 1'b0;
@@ -329,8 +359,12 @@ module hce_tb;
             response = RESP_HUNG;
             break;
           end
+          #(BUS_NOISE_DELAY_NS);
+          drive_idle_bus();
         end
       end
+      #(BUS_NOISE_DELAY_NS);
+      ahb_hwdata <= bus_noise();
       if (response == RESP_ERROR && !error_wait) begin
         bench.fail($sformatf("AHB ERROR at %h without its first cycle (hresp 1, hreadyout 0)", request.address));
       end
@@ -394,7 +428,7 @@ module hce_tb;
   endtask
 
   // Stream -1 writes INVALIDATE_ALL.
-  task automatic invalidate(int stream);
+  task automatic invalidate(int stream, bit at_once = 1'b0);
     int          index;
     int          generation;
     int          response;
@@ -404,7 +438,7 @@ module hce_tb;
     if (stream < CONTEXT_COUNT) begin
       index = bench.tx_model.open_event(stream, bench.core_edge);
     end
-    ahb_access(1'b1, (stream < 0) ? ADDRESS_INVALIDATE_ALL : ADDRESS_INVALIDATE, 32'(stream), 3'd2, 1'b0, data,
+    ahb_access(1'b1, (stream < 0) ? ADDRESS_INVALIDATE_ALL : ADDRESS_INVALIDATE, 32'(stream), 3'd2, at_once, data,
                response);
     if (response == RESP_OKAY) begin
       bench.tx_model.close_event(index, generation, bench.core_edge + 1);
@@ -452,6 +486,22 @@ module hce_tb;
     if (phase < 0.05 || phase > core_period_ns - 0.05) begin
       #0.1;
     end
+  endtask
+
+  // Returns 150 ps after a clk_fab edge whose next edge falls between low_ns
+  // and high_ns after a clk_core edge. An access posted at once then has its
+  // address phase at that phase of clk_core.
+  task automatic wait_fab_phase(real low_ns, real high_ns);
+    real phase;
+    forever begin
+      @(posedge clk_fab);
+      phase = $realtime + FAB_PERIOD_NS - 1.0;
+      phase = phase - core_period_ns * $floor(phase / core_period_ns);
+      if (phase >= low_ns && phase < high_ns) begin
+        break;
+      end
+    end
+    #0.15;
   endtask
 
   // RESET PULSES
@@ -1573,6 +1623,13 @@ module hce_tb;
     invalidate(0);
     invalidate(1023);
     sweep_contexts("after INVALIDATE of streams 0 and 1023", 2);
+
+    // INVALIDATE with its address phase at 16 phases of clk_core
+    for (int step = 0; step < 16; step++) begin
+      wait_fab_phase(core_period_ns * step / 16.0, core_period_ns * (step + 1) / 16.0);
+      invalidate(100 + 61 * step, 1'b1);
+      sweep_contexts($sformatf("after INVALIDATE of stream %0d at phase step %0d", 100 + 61 * step, step), 1);
+    end
     check_counters("refresh");
   endtask
 
@@ -2141,6 +2198,7 @@ module hce_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    bus_noise_state ^= 32'(seed);
     bench = new();
     start_up();
     case (test_name)
