@@ -62,6 +62,7 @@ Records:
 - `23_reset_release_layout.rst`: run 20 resumed from the ECO to signoff: the reset crossing entry that failed signoff, the second signoff run, every margin kept, and TX bank 2's clock 15.6 ps off its schedule arrival
 - `24_final_eco.rst`: the ECO on run 20's final database (run 21): the reset inputs' rise timed for hold with the NIC's budgets, nine hold buffers, TX bank 2's trim buffer taken out, SIGNOFF PASS and every project check, and release 1.3
 - `25_bridge_bounds.rst`: the register bridge's request and acknowledge bounded to 400 ps each for a fab reset, the ECO run again under those constraints (run 22), SIGNOFF PASS and every project check
+- `26_bus_noise.rst`: two faults in the bridge's request contents that no bench run showed, the AHB manager's noise outside each transfer's phases and the INVALIDATE sweep over 16 phases of clk_core that now catch them
 - `pictures/routed_1_2.png`: run 19's routed block (release 1.2), spare islands in orange
 - `pictures/routed_run20.png`: run 20's routed block (the reset release), spare islands in orange
 - `pictures/routed_run21.png`: run 21's routed block (the ECO on run 20's), spare islands in orange; run 22's picture is the same file byte for byte

@@ -38,7 +38,13 @@ The figures below are run 22's. Its layout picture is byte for byte run
 21's, above. `signoff run --release` gave SIGNOFF PASS on run 21's database,
 which is release 1.3 (tag `v1.3`, commit 6313b10). Release 1.3's
 constraints still bound the bridge's request and acknowledge to 941 ps,
-and no release was made of run 22.
+and no release was made of run 22. The testbench changed after run 22: its
+AHB manager drives noise on the bus outside each transfer's phases, and the
+`refresh` run sweeps an INVALIDATE write over 16 phases of clk_core
+(`runs/26_bus_noise.rst`). The new bench passes signoff's bench, coverage
+and mutants checks on the RTL and its gate simulation of the synthesized
+netlist, and has not run on the final netlist. Run 22's signoff ran the
+earlier bench.
 
 Release 1.2 (tag `v1.2`, commit bd2452d) is the previous release. It is run 19's design (`runs/21_release_1_2.rst`),
 signed off with SIGNOFF PASS and `signoff run --release`, with every
@@ -84,7 +90,7 @@ drop are estimates, because the macros have a typical view only.
 | spare cells | none | 41 islands, 533 cells | run 22, `build/hce/handoff/hce_spares.csv` |
 | scan shift | every chain returns its pattern | 16 chains, 14,376 flops, pass | run 22, `make scan-shift` |
 | timing models | read back, arcs within the budgets | 4 models pass | run 22, `make check-views` |
-| design, bench, mutants, coverage | signoff bars | pass; mutants 29 of 30 and 20 of 20, lines 100%, branches 99.5% | run 22, signoff |
+| design, bench, mutants, coverage | signoff bars | pass; mutants 29 of 30 and 20 of 20, lines 100%, branches 99.5% | signoff's CI checks at commit 3b62fc0 (the current bench); run 22's signoff gave the same with the earlier bench |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -170,6 +176,13 @@ outside the checkout.
   changed nets took 79 minutes. Global routing has no overflow. Run 20's
   CSR lies in the channels around the fourth TX macro, where run 19's lay
   along the north edge; whether that slows the router was not traced.
+- The bench's AHB manager never takes an address phase at the edge where
+  its previous data phase ends, so back-to-back transfers with the next
+  address in the data phase are not exercised, among them a SCRATCH read
+  straight after a SCRATCH write, which takes the write data.
+- The current bench, which changed after run 22 (`runs/26_bus_noise.rst`),
+  has not run on the final netlist in signoff's gate simulation, which
+  needs a run to GDS. It passes on the synthesized netlist.
 - One mutant survives (the undo-log reservation bit in unpack). The release
   buffer's reservation is never below the undo log's, so no test can show
   it.
