@@ -15,17 +15,19 @@ Cause
 -----
 
 The bench's AHB manager held address and control on the bus through the
-whole data phase, with ``ahb_hsel`` and ``ahb_htrans`` dropped to IDLE, and
-held the write data from its data phase until the next write. A register
-that reloaded from the bus therefore took the same values again.
+whole data phase, with ``ahb_hsel`` and ``ahb_htrans`` dropped to IDLE. It
+drove ``ahb_hwdata`` at the start of each data phase (0 for a read) and
+held it until the next. A register that reloaded from the bus while a core
+access waited therefore took the same values again.
 
 The write-data fault leaves a stale value in the request only from the
 edge that raises the request to the next clk_fab edge. The core side takes
 the contents at its third edge after the request rises, which is before
 that next edge only when the request rises less than 118 ps before a
 clk_core edge (2,000 - 2 x 941 ps), about one phase in eight. The stale
-value was then the previous write's data, which in the ``invalidate`` run's
-sweep at every cycle offset is the same stream.
+value is then the previous transfer's data. Since no run failed, none
+combined that phase, a stale value naming another stream and a later
+header on the stream that was to be invalidated.
 
 Fix
 ---
@@ -39,9 +41,10 @@ The manager now drives noise on every line that AHB-Lite leaves free:
   after each transfer.
 
 The noise has its own generator, so the other processes' random draws are
-as before. It changes 100 ps after an edge. A first version drove it from a
-task at the edge itself, and the design took the new values at that edge,
-so every run failed on its first STATUS read with an ERROR response.
+as before. Noise after an address phase and within a data phase changes
+100 ps after the edge. A first version drove it from a task at the edge
+itself, and the design took the new values at that edge, so every run
+failed on its first STATUS read with an ERROR response.
 
 The ``refresh`` run also gained a sweep: 16 INVALIDATE writes, each with its
 address phase at one of 16 phases of clk_core (58.8 ps apart), each
